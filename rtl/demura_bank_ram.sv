@@ -1,0 +1,27 @@
+module demura_bank_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [8:0]  write_row,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_row,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] unused_dout0;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0(clk),
+    .csb0(~write_enable),
+    .web0(1'b0),
+    .wmask0(4'hF),
+    .addr0(write_row),
+    .din0(write_data),
+    .dout0(unused_dout0),
+    .clk1(clk),
+    .csb1(~read_enable),
+    .addr1(read_row),
+    .dout1(read_data)
+  );
+
+endmodule
