@@ -177,7 +177,7 @@ Packet header
      - 1 to 65,535
      - the 810 blocks of the line, bit-packed, padded with zeros to a whole word
 
-Any other type, a field or length that differs from the table, a configuration packet after the frame's first line packet, a line number that is not the next one expected (0 after the frame header, then one more each time, below ``active_lines``), a sync word where a packet header is expected, or a line payload that ends before its 810th block ends, is a stream error. After a stream error the receiver discards words until it finds a sync word followed by a valid information and check word. Padding after the 810th block of a line is ignored.
+Any other type, a field or length that differs from the table, a line packet shorter than 178 words (810 empty blocks take 5,670 bits), a configuration packet after the frame's first line packet, a line number that is not the next one expected (0 after the frame header, then one more each time, below ``active_lines``), or a sync word where a packet header is expected before the frame's last line packet, is a stream error. After a stream error the receiver discards words until it finds a sync word followed by a valid information and check word. A sync word where a packet header is expected after the frame's last line packet starts the next frame header. A sync word followed by a wrong information or check word is not a stream error: the search goes on from the word after the sync word. A line payload that ends before its 810th block ends leaves the line incomplete, so it is abandoned at its sol, and the stream goes on with the next packet. Padding after the 810th block of a line is ignored. The frame number and the unused bits of the configuration words are not checked.
 
 Array ``a = 3 * color + plane`` (0 to 8) holds the corrections of one color and plane. A line packet carries 90 blocks of array 0, then 90 of array 1, and so on, so block ``b`` is block ``j = b mod 90`` of array ``a = b div 90`` and covers columns ``8j`` to ``8j+7``.
 
@@ -284,12 +284,12 @@ Each configuration item (the gray levels, the quantizer steps, and the LUT of ea
      - LUT macro ``c``
      - written one entry per clock, only while the pixel side is in vertical blanking
 
-A frame is corrected if every valid flag is set at its sof. The LUT loader stops at the end of vertical blanking: the rest of an unfinished LUT packet is discarded and its flag stays clear.
+A frame is corrected if every valid flag is set at its sof. The LUT loader stops at the end of vertical blanking: the rest of an unfinished LUT packet is discarded and its flag stays clear, and a LUT packet that starts outside blanking is discarded whole. The sof pixel itself is compared against the gray levels that the sof copies. The line decisions of `Line timing and underrun`_ do not depend on the valid flags, so a frame that is not corrected still consumes its lines and raises ``map_underrun`` only for lines that were not ready.
 
 Frame alignment
 ---------------
 
-The pixel side is in vertical blanking from the clock after the 720th pixel of the frame's last active line leaves ``pixel_out_*`` until the next ``pixel_in_sof`` is captured. It is also in blanking from a clk_pix reset until the first sof. The active line count that ends a frame is that of the frame header taken before its sof, or, where no header was taken since the clk_pix reset, that of the header being held. A frame header is taken at once while the pixel side is in blanking, and is otherwise held, with the words behind it left in the FIFO, until blanking starts. Taking a header starts a new map frame: the expected line number returns to 0, and the decode and read sides start again from line 0 and half 0.
+The pixel side is in vertical blanking from the clock after the 720th pixel of the frame's last active line leaves ``pixel_out_*`` until the next ``pixel_in_sof`` is captured. It is also in blanking from a clk_pix reset until the first sof. The active line count that ends a frame is that of the frame header taken before its sof, or, where no header was taken since the clk_pix reset, that of the header being held. A frame header is taken at once while the pixel side is in blanking, and is otherwise held, with the words behind it left in the FIFO, until blanking starts. A header taken in the clock that captures a sof counts as taken before that sof. Taking a header starts a new map frame: the expected line number returns to 0, and the decode and read sides start again from line 0 and half 0.
 
 Line control counts sols from each sof, so the ``k``-th active line of a frame (``k`` from 0) shows map line ``k`` of the frame header taken before that sof.
 
