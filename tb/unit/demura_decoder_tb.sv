@@ -1,0 +1,486 @@
+`timescale 1ns/1ps
+
+module demura_decoder_tb;
+
+  localparam int LANES = demura_pkg::LANES;
+  localparam int WORDS_PER_HALF = demura_pkg::WORDS_PER_HALF;
+  localparam int MAX_WORDS = 4096;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int DECODE_CLOCK_LIMIT = 6804 / LANES;
+
+  localparam int TRANSFORM [8][8] = '{
+    '{64, 64, 64, 64, 64, 64, 64, 64},
+    '{89, 75, 50, 18, -18, -50, -75, -89},
+    '{83, 36, -36, -83, -83, -36, 36, 83},
+    '{75, -18, -89, -50, 50, 89, 18, -75},
+    '{64, -64, -64, 64, 64, -64, -64, 64},
+    '{50, -89, 18, 75, -75, -18, 89, -50},
+    '{36, -83, 83, -36, -36, 83, -83, 36},
+    '{18, -50, 75, -89, 89, -75, 50, -18}
+  };
+
+  typedef enum int {
+    MIXED,
+    AVERAGE
+  } line_kind_t;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pay_valid;
+  logic [31:0] pay_data;
+  logic        pay_first;
+  logic        pay_last;
+  logic [10:0] pay_line;
+  logic        pay_ready;
+  logic        pay_abort = 1'b0;
+  logic        frame_take = 1'b0;
+  logic [71:0] step;
+  logic [1:0]  half_free;
+  logic        claim_valid;
+  logic [10:0] claim_line;
+  logic [1:0]  half_open;
+  logic [21:0] half_line;
+  logic        abandon_valid = 1'b0;
+  logic [10:0] abandon_line = '0;
+  logic [1:0]  write_valid;
+  logic [1:0]  write_half;
+  logic [5:0]  write_bank;
+  logic [17:0] write_row;
+  logic [63:0] write_data;
+
+  demura_decoder dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .pay_valid(pay_valid),
+    .pay_data(pay_data),
+    .pay_first(pay_first),
+    .pay_last(pay_last),
+    .pay_line(pay_line),
+    .pay_ready(pay_ready),
+    .pay_abort(pay_abort),
+    .frame_take(frame_take),
+    .step(step),
+    .half_free(half_free),
+    .claim_valid(claim_valid),
+    .claim_line(claim_line),
+    .half_open(half_open),
+    .half_line(half_line),
+    .abandon_valid(abandon_valid),
+    .abandon_line(abandon_line),
+    .write_valid(write_valid),
+    .write_half(write_half),
+    .write_bank(write_bank),
+    .write_row(write_row),
+    .write_data(write_data)
+  );
+
+  always #6.25 clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("watchdog expired at cycle %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("error at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // payload source
+  logic [31:0] source_words [MAX_WORDS];
+  int          source_count = 0;
+  int          source_index = 0;
+  logic        source_active = 1'b0;
+  logic [10:0] source_line = '0;
+
+  assign pay_valid = source_active && source_index < source_count;
+  assign pay_data = source_words[source_index];
+  assign pay_first = source_index == 0;
+  assign pay_last = source_index == source_count - 1;
+  assign pay_line = source_line;
+
+  always @(posedge clk) begin
+    if (pay_valid && pay_ready) begin
+      source_index <= source_index + 1;
+    end
+  end
+
+  // line control model
+  logic [31:0] expected [2][WORDS_PER_HALF];
+  bit          written [2][WORDS_PER_HALF];
+  int          written_count [2];
+  int          claim_cycle [2];
+  int          complete_cycle [2];
+  logic [1:0]  half_open_before;
+  int          claims = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_free <= 2'b11;
+      half_open <= 2'b00;
+      half_line <= '0;
+      half_open_before <= 2'b00;
+    end else begin
+      half_open_before <= half_open;
+      if (claim_valid) begin
+        claims++;
+        if (!half_free[claim_line[0]]) begin
+          fail($sformatf("line %0d claimed a half that is not free", claim_line));
+        end
+        half_free[claim_line[0]] <= 1'b0;
+        half_open[claim_line[0]] <= 1'b1;
+        half_line[11*claim_line[0] +: 11] <= claim_line;
+        written_count[claim_line[0]] = 0;
+        claim_cycle[claim_line[0]] = cycle;
+        complete_cycle[claim_line[0]] = 0;
+        for (int i = 0; i < WORDS_PER_HALF; i++) begin
+          written[claim_line[0]][i] = 1'b0;
+        end
+      end
+      for (int bus = 0; bus < 2; bus++) begin
+        if (write_valid[bus]) begin
+          check_write(write_half[bus], write_bank[3*bus +: 3], write_row[9*bus +: 9], write_data[32*bus +: 32]);
+        end
+      end
+      if (write_valid == 2'b11 && write_bank[2:0] == write_bank[5:3]) begin
+        fail("both write buses address one bank");
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (half_open[h] && written_count[h] == WORDS_PER_HALF) begin
+          complete_cycle[h] = cycle;
+          half_open[h] <= 1'b0;
+          half_free[h] <= 1'b1;
+        end
+      end
+      if (abandon_valid) begin
+        for (int h = 0; h < 2; h++) begin
+          if (half_open[h] && half_line[11*h +: 11] == abandon_line) begin
+            half_open[h] <= 1'b0;
+            half_free[h] <= 1'b1;
+          end
+        end
+      end
+      if (frame_take) begin
+        half_open <= 2'b00;
+        half_free <= 2'b11;
+      end
+    end
+  end
+
+  task automatic check_write(input logic half, input logic [2:0] bank, input logic [8:0] row, input logic [31:0] data);
+    int index;
+    index = 7 * int'(row) + int'(bank) - WORDS_PER_HALF * int'(half);
+    if (!half_open_before[half]) begin
+      fail($sformatf("write to closed half %0d, bank %0d, row %0d", half, bank, row));
+    end else if (bank > 3'd6 || index < 0 || index >= WORDS_PER_HALF) begin
+      fail($sformatf("write outside half %0d, bank %0d, row %0d", half, bank, row));
+    end else if (written[half][index]) begin
+      fail($sformatf("word %0d of half %0d written twice", index, half));
+    end else begin
+      written[half][index] = 1'b1;
+      written_count[half]++;
+      if (data !== expected[half][index]) begin
+        fail($sformatf("word %0d of half %0d is %08h, expected %08h", index, half, data, expected[half][index]));
+      end
+    end
+  endtask
+
+  // block generation
+  bit line_stream [$];
+  int length_histogram [4];
+
+  function automatic int random_below(input int limit);
+    return int'($urandom % limit);
+  endfunction
+
+  function automatic void append_bits(ref bit bits [$], input int value, input int count);
+    for (int k = count - 1; k >= 0; k--) begin
+      bits.push_back(bit'((value >> k) & 1));
+    end
+  endfunction
+
+  // run-level pairs of roughly target bits
+  function automatic void random_pairs(ref bit pairs [$], input int target, input bit short_levels);
+    int run;
+    int size;
+    while (pairs.size() < target) begin
+      run = random_below(2) == 0 ? 0 : random_below(8);
+      size = short_levels ? random_below(4) : random_below(8);
+      append_bits(pairs, run, 3);
+      append_bits(pairs, size, 3);
+      append_bits(pairs, random_below(1 << (size + 1)), size + 1);
+    end
+  endfunction
+
+  function automatic int read_field(ref bit block [$], inout int position, input int count);
+    int value = 0;
+    for (int k = 0; k < count; k++) begin
+      value = value << 1;
+      if (position < block.size()) begin
+        value = value | int'(block[position]);
+      end
+      position++;
+    end
+    return value;
+  endfunction
+
+  // behavioural decode of one block
+  function automatic void decode_block(ref bit block [$], input int quantizer, output int correction [8]);
+    int coefficient [8];
+    int position;
+    int placed;
+    int run;
+    int size;
+    int level;
+    longint total;
+    longint scaled;
+    coefficient = '{default: 0};
+    position = 0;
+    placed = 0;
+    while (position < block.size() && placed < 8) begin
+      run = read_field(block, position, 3);
+      size = read_field(block, position, 3);
+      level = read_field(block, position, size + 1);
+      if (level >= (1 << size)) begin
+        level = level - (1 << (size + 1));
+      end
+      placed = placed + run;
+      if (placed < 8) begin
+        coefficient[placed] = level * quantizer;
+        placed++;
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      total = 0;
+      for (int u = 0; u < 8; u++) begin
+        total = total + longint'(TRANSFORM[u][n]) * longint'(coefficient[u]);
+      end
+      scaled = (total + 512) >>> 10;
+      if (scaled > 127) begin
+        scaled = 127;
+      end else if (scaled < -128) begin
+        scaled = -128;
+      end
+      correction[n] = int'(scaled);
+    end
+  endfunction
+
+  // one random block
+  function automatic void make_block(input line_kind_t kind, output bit block [$]);
+    bit pairs [$];
+    int length;
+    int choice;
+    choice = random_below(10);
+    if (kind == AVERAGE) begin
+      random_pairs(pairs, random_below(40), 1'b1);
+      length = pairs.size() > 50 ? 50 : pairs.size();
+      if (choice == 0) begin
+        length = 0;
+      end else if (choice < 3 && length > 1) begin
+        length = length - 1 - random_below(length > 6 ? 6 : length - 1);
+      end
+    end else if (choice == 0) begin
+      length = 0;
+    end else if (choice < 3) begin
+      random_pairs(pairs, 140, 1'b0);
+      length = 127;
+    end else if (choice < 6) begin
+      random_pairs(pairs, random_below(100) + 8, 1'b0);
+      length = pairs.size() > 127 ? 127 : pairs.size() - 1 - random_below(6);
+    end else begin
+      random_pairs(pairs, random_below(60), 1'b0);
+      length = pairs.size() > 127 ? 127 : pairs.size();
+    end
+    if (length == 0) begin
+      length_histogram[0]++;
+    end else if (length == 127) begin
+      length_histogram[3]++;
+    end else if (length < pairs.size()) begin
+      length_histogram[1]++;
+    end else begin
+      length_histogram[2]++;
+    end
+    block = {};
+    for (int k = 0; k < length; k++) begin
+      block.push_back(pairs[k]);
+    end
+  endfunction
+
+  // line payload and expected words
+  task automatic build_line(input int line, input line_kind_t kind);
+    bit block [$];
+    int correction [8];
+    int half;
+    int array;
+    int index;
+    int bits;
+    half = line % 2;
+    line_stream = {};
+    for (int b = 0; b < demura_pkg::BLOCKS_PER_LINE; b++) begin
+      array = b / demura_pkg::BLOCKS_PER_ARRAY;
+      make_block(kind, block);
+      append_bits(line_stream, block.size(), 7);
+      foreach (block[k]) begin
+        line_stream.push_back(block[k]);
+      end
+      decode_block(block, int'(step[8*array +: 8]), correction);
+      for (int w = 0; w < 2; w++) begin
+        index = 2 * b + w;
+        for (int m = 0; m < 4; m++) begin
+          expected[half][index][8*m +: 8] = 8'(correction[4*w + m]);
+        end
+      end
+    end
+    while (line_stream.size() % 32 != 0) begin
+      line_stream.push_back(1'b0);
+    end
+    bits = line_stream.size();
+    source_count = bits / 32;
+    for (int w = 0; w < source_count; w++) begin
+      for (int k = 0; k < 32; k++) begin
+        source_words[w][31-k] = line_stream[32*w + k];
+      end
+    end
+    source_line = 11'(line);
+    $display("line %0d: %0d words, %0.1f bits per block", line, source_count, real'(bits) / 810.0);
+  endtask
+
+  task automatic start_line(input int line, input line_kind_t kind);
+    while (!half_free[line % 2]) begin
+      @(posedge clk);
+    end
+    build_line(line, kind);
+    @(negedge clk);
+    source_index = 0;
+    source_active = 1'b1;
+  endtask
+
+  task automatic finish_line();
+    while (source_index < source_count) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    source_active = 1'b0;
+  endtask
+
+  task automatic send_line(input int line, input line_kind_t kind);
+    start_line(line, kind);
+    finish_line();
+  endtask
+
+  task automatic wait_complete(input int half, input int limit);
+    int start;
+    start = cycle;
+    while (complete_cycle[half] == 0 && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (complete_cycle[half] == 0) begin
+      fail($sformatf("half %0d not complete, %0d of %0d words written", half, written_count[half], WORDS_PER_HALF));
+    end
+  endtask
+
+  task automatic pulse_abandon(input int line);
+    @(negedge clk);
+    abandon_valid = 1'b1;
+    abandon_line = 11'(line);
+    @(negedge clk);
+    abandon_valid = 1'b0;
+  endtask
+
+  int decode_clocks;
+  int claims_before;
+
+  int seed = 7;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    step = {8'd200, 8'd3, 8'd64, 8'd255, 8'd1, 8'd17, 8'd128, 8'd9, 8'd40};
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+
+    // mixed line, then an average line
+    send_line(0, MIXED);
+    wait_complete(0, 8000);
+    $display("blocks: %0d empty, %0d cut, %0d exact, %0d full length", length_histogram[0], length_histogram[1], length_histogram[2], length_histogram[3]);
+    send_line(1, AVERAGE);
+    wait_complete(1, 2000);
+    decode_clocks = complete_cycle[1] - claim_cycle[1];
+    $display("decode clocks %0d for %0d lanes", decode_clocks, LANES);
+    if (decode_clocks > DECODE_CLOCK_LIMIT) begin
+      fail($sformatf("line took %0d clocks, limit %0d", decode_clocks, DECODE_CLOCK_LIMIT));
+    end
+
+    // abandoned lines
+    start_line(2, MIXED);
+    while (!half_open[0]) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    pulse_abandon(2);
+    finish_line();
+    if (complete_cycle[0] != 0) begin
+      fail("abandoned line 2 was completed");
+    end
+    pulse_abandon(3);
+    claims_before = claims;
+    send_line(3, AVERAGE);
+    repeat (40) @(posedge clk);
+    if (claims != claims_before) begin
+      fail("abandoned line 3 was claimed");
+    end
+    send_line(4, AVERAGE);
+    wait_complete(0, 2000);
+
+    // new frame mid-line
+    start_line(5, MIXED);
+    repeat (400) @(posedge clk);
+    @(negedge clk);
+    frame_take = 1'b1;
+    source_active = 1'b0;
+    @(negedge clk);
+    frame_take = 1'b0;
+    repeat (30) @(posedge clk);
+    if (write_valid != 2'b00 || half_free != 2'b11) begin
+      fail("writes or claims after the new frame");
+    end
+    send_line(0, MIXED);
+    wait_complete(0, 8000);
+
+    // aborted packet
+    start_line(1, MIXED);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    pay_abort = 1'b1;
+    source_active = 1'b0;
+    @(negedge clk);
+    pay_abort = 1'b0;
+    repeat (60) @(posedge clk);
+    if (written_count[1] >= WORDS_PER_HALF || written_count[1] == 0) begin
+      fail($sformatf("cut line 1 wrote %0d words", written_count[1]));
+    end
+    send_line(2, AVERAGE);
+    wait_complete(0, 2000);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
