@@ -1,0 +1,83 @@
+Specification
+=============
+
+The demura decompressor corrects one 720-column segment of a 2880x1080, 60 Hz OLED panel with a 1,125-line frame. The chip carries four instances, one per segment. Pixels enter on the west edge at one per clock, receive a correction interpolated between three gray-level planes, and leave on the east edge seven clocks later. The correction map arrives on the north edge as a compressed stream from the flash fetch block, is decoded one line ahead by ``LANES`` decode lanes, and is held in a two-line buffer of seven SRAM macros. Three LUT macros hold the interpolation weights.
+
+What the ports and registers show is specified in :doc:`interface`, the units in :doc:`units`, and the reference model in :doc:`model`. This document gives the plan of the block: its clocks, sizes, floorplan and the derivation of its main figures.
+
+The block is implemented flat, as one sign-off level named ``demura``. Revision B is the same synthesized netlist on an outline without a strip along the north edge, signed off as ``demura_revb``. Because there is a single level, there is no flat timing run across a hierarchy.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - pixel clock clk_pix
+     - 80 MHz (12.5 ns), setup uncertainty 375 ps, hold 50 ps
+   * - map clock clk_map
+     - 100 MHz (10.0 ns), setup uncertainty 300 ps, hold 50 ps, asynchronous to clk_pix
+   * - scan shift
+     - 20 MHz on both clock pins, timed together
+   * - corners
+     - setup and hold at ss 1.60 V 100 C, hold also at ff 1.95 V -40 C, 5% OCV on cells and nets, 10% on the SRAMs
+   * - port budgets
+     - west and east 5.0 ns, north 4.5 ns, counted from the mean clock arrival
+   * - latency
+     - seven clocks from the west input register to the east output register
+   * - throughput
+     - one corrected pixel per clock
+   * - routing
+     - signals on met1 to met4, met5 for the top's power straps
+   * - static IR drop
+     - 3% per rail, with 3 mW per buffer macro and 1.5 mW per LUT macro
+   * - modes
+     - ``func`` and ``shift``, eight scan chains
+
+Clocks and resets
+-----------------
+
+Only the map front end runs on clk_map: the map port registers, the write side of the stream FIFO, ``map_ready`` and ``map_underrun``. The decode lanes, the line buffer, the LUTs and the pixel path run on clk_pix. The decode lanes and the interpolation lanes each have a clock gate (``sky130_fd_sc_hd__sdlclkp_4``) whose test enable is ``scan_en``, because the decode lanes idle once a line is decoded and the interpolation lanes idle in blanking.
+
+Every signal between the domains passes a two-stage synchronizer or is qualified by one. The stream FIFO words are qualified by the synchronized Gray pointers. The reset rules are given in :doc:`interface`. A reset must be held for 16 cycles of each clock. The longest chain it must cover is the flush on a clk_pix reset: ``map_ready`` falls at the third clk_map edge at most (30 ns), and the write pointer of the last word accepted before then reaches the read side after three clk_pix edges (37.5 ns), so 68 ns are needed and 16 clk_pix cycles (200 ns) leave a margin of three.
+
+In mode ``shift`` both clock pins are driven from one 20 MHz source, and a lockup latch sits where a chain passes from clk_map to clk_pix registers. ``scan_mode`` bypasses the reset synchronizers.
+
+Main sizes
+----------
+
+**Decode pace.** A lane takes eight clocks per block at one coefficient per clock, so ``LANES`` lanes decode the 810 blocks of a line in ``6480 / LANES`` clocks when the dispatcher hands out one block per clock. With ``LANES`` = 8 that is 810 clocks, plus a fill of about 30 clocks for the dispatcher, the lane pipeline and the write buses. The locked goal holds decode clocks times lanes within 6,804, which is 850 clocks at eight lanes. Eight lanes produce exactly two words per clock, which the two write buses carry. Nine lanes would produce 2.25 words per clock and need a third write bus as well as a 64-bit FIFO read side, so ``LANES`` is limited to 6 to 8 and the RTL refuses larger values.
+
+**Stream FIFO.** The FIFO holds 16 words. The pointer round trip is three clk_map and three clk_pix edges, about 68 ns or 5.4 clk_pix clocks, so a 16-word FIFO keeps one word per clk_pix clock flowing to the parser while the flash supplies 100 million words per second.
+
+**Line buffer.** Two halves of 1,620 words (9 arrays of 180 words) fill 3,240 rows of the seven banks, at most row 462 of 512. The reader needs nine words per group of four pixels, seven in one read cycle and two in a second, so every bank returns at most 64 bits per four clocks, which its 16-bit return path carries.
+
+**Prefetch.** The prefetch FIFO holds four groups (16 pixels). The read latency from address register to prefetch entry is about eight clocks, which two groups cover, so a line whose first four groups are present at its sol never runs dry while the reader keeps one group per four clocks.
+
+**Configuration in blanking.** A LUT packet of 256 words is written in 1,024 clocks, so the three LUTs take 3,072 clocks, and lines 0 and 1 of the next frame take about 1,700 more. Vertical blanking lasts 45 line times (53,325 clocks).
+
+**Latency.** Stage 0 is the west input register, whose codes address the LUT macros. Stage 1 holds the nine corrections and the gray-level compares, stage 2 the LUT weight and the bracket, stages 3 to 5 the product, the rounding and the clamped sum, stage 6 a repeater for the crossing to the east edge, and stage 7 the east output register: seven clocks.
+
+Cell count
+----------
+
+The architecture estimates about 37,000 cells with eight lanes. The locked limits plan 74,000 cells, twice the requirements' estimate, so the size check allows up to 111,000. ``LANES`` is set from the first synthesis, in the range 6 to 8, to come nearest 37,000 cells; the count and the choice are recorded under `Synthesis`_.
+
+Synthesis
+---------
+
+The first synthesis figures are recorded in ``runs/``.
+
+Floorplan
+---------
+
+The floorplan is derived in ``flow/floorplan.tcl`` and its figures are recorded in ``runs/``. Its rules are these:
+
+- the core is sized for 43% utilization, defined as the standard-cell area of the scan-inserted netlist over the core area that the macros and their 10 um halos leave free;
+- the macros stand in three rows, with a logic column between a west and an east group, and every macro side that carries pins faces at least 40 um of placeable rows;
+- the west and east pins sit in the lower part of their edges, clear of revision B's north strip, the north pins sit over the logic column and the south pins under it;
+- signals route on met1 to met4, and met5 carries the top's straps, which join every SRAM ring through a met4-to-met5 macro grid.
+
+Revision B removes a strip along the north edge equal to one tenth of the free area (about 0.1 mm2, or 40 um of height on a 2.47 mm wide core), which raises utilization to 43 / 0.9 = 47.8%. It keeps the west, east and south pins in place and moves the north pins down with the edge in the same order.
