@@ -1,0 +1,167 @@
+Verification
+============
+
+The top-level testbench ``tb/demura_tb.sv`` (module ``demura_tb``, instance ``dut``) drives ``demura`` as the segment splitter, the flash fetch block and the source-driver formatter would, and checks every port against :doc:`interface` and the case files of :doc:`model`. It reads the cases with ``$readmemh`` from ``tests/cases/``, so it runs from the repository root. Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, with one ``ERROR`` line for each of the first 20 faults.
+
+Stimulus
+--------
+
+clk_pix takes its period from ``+period_ns`` (12.5 ns). clk_map runs at 10 ns and starts after an offset given by ``+map_phase_ns`` (3.1 ns by default), so the crossing can be tried at other phases. The pixel side drives lines of 1,185 clocks with 720 valid pixels from the sol, and vertical blanking of five to eight line times. That is long enough for the three LUT loads of 1,024 clocks and the decode of lines 0 and 1, and the block does not depend on the blanking length. Inputs change on the falling edge of their clock. The testbench samples the outputs just before each edge.
+
+The map sender is a valid/ready source that holds each word until it is accepted. In the sustained pacing it offers a frame header and its configuration right after the previous frame's last line packet, lines 0 and 1 at once, and line packet ``k + 1`` from the sol of line ``k``. Each line packet then drains at the decode pace. The fast pacing offers every word at once, so a frame header reaches the block in the middle of the previous frame.
+
+Resets driven from the pixel side are asserted and released on a falling edge of clk_pix, and ``rst_map_n`` alone in ``reset_map`` and ``headerlike`` on a falling edge of clk_map. The first clk_pix cycle after a release is taken as the third rising edge after the pin rises, since the two synchronizer stages take the first two. Pixels offered at those two edges must be ignored, and the testbench offers random ones there to check it. The sender shares ``rst_map_n``, so it drops its word in that reset, while it holds its word through ``rst_pix_n`` alone.
+
+Checks
+------
+
+The expected value of every output pixel is taken from the capture seven edges back, so latency, flags and data are checked together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``pixel_out_valid``, ``pixel_out_sol``, ``pixel_out_sof``
+     - equal to the input flags captured seven edges back, and low from a clk_pix reset assertion
+   * - ``pixel_out_rgb``
+     - 0 while not valid, else the corrected value from ``expect.hex`` or the input, as the line's decision requires
+   * - all outputs but ``scan_out``
+     - never X once a reset has acted
+   * - ``map_ready``
+     - low at once on ``rst_map_n``, low from the third clk_map edge after ``rst_pix_n``, and low until a clk_map edge has passed after the clk_pix logic leaves reset
+   * - ``map_underrun``
+     - low at once on ``rst_map_n``, high within 12 clk_map edges of an abandoned line, and low from the first sof after a frame header taken later than the last fault
+
+The decision for each line is made by the testbench at its sol from what it saw at the map port. A line of a corrected frame must be corrected when the last payload word of its packet was accepted at least 150 clocks before the sol. It must be abandoned, uncorrected and with ``map_underrun`` raised, when that word had not been accepted by the sol. In between, the line may go either way, but every pixel of it must agree with one outcome. A frame whose sof came before any frame header was taken since the clk_pix reset must be uncorrected. Runs that corrupt the stream state their decisions line by line.
+
+A fault is an abandoned line, a line that may be abandoned, a corrupted word, or a reset. ``map_underrun`` may be high from a fault until the first sof after the next frame header is taken. A header accepted while the pixel side is in blanking is taken at once. Otherwise it is taken when blanking starts.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Stimulus
+     - Checks beyond the common ones
+     - Review rows
+   * - ``+test=workload``
+     - case ``workload``, three frames with a change of gray levels, steps and LUTs, sustained pacing
+     - every line corrected, ``map_underrun`` low throughout, the four figures below
+     - DR-9 to DR-12
+   * - ``+test=basic``
+     - case ``basic``, gaps in ``pixel_in_valid`` inside lines, the stream started after the first sof
+     - first frame uncorrected, its held header taken in the next blanking, second frame corrected
+     - R-4
+   * - ``+test=reset_pix``
+     - ``rst_pix_n`` alone in line 1, mid line packet 2, then a sof in the first cycle after release and the stream again from its header
+     - ``map_ready`` rules, frame after the reset uncorrected, the next one corrected
+     - DR-8, R-2
+   * - ``+test=reset_map``
+     - ``rst_map_n`` alone mid line packet 2, and again mid LUT packet of color 1 in the following blanking, each followed by the stream from its header
+     - lines before the cut corrected, line 2 abandoned, next frame corrected
+     - DR-5, DR-8, R-3
+   * - ``+test=reset_min``
+     - both resets together from the start, then each reset alone and both together at the minimum length of 16 cycles of the slower clock, one to four clk_pix cycles after a map word was accepted, twelve cases
+     - first access after each reset, frames after a clk_pix reset uncorrected, the following frame corrected
+     - DR-8, R-2
+   * - ``+test=stream_error``
+     - fast pacing, then a bad check word, a bad packet type in line 2, a line number out of sequence in line 1, and a line payload cut to 100 words in line 1, one frame each
+     - frame header held mid frame, affected lines abandoned, earlier lines corrected, recovery at the next frame
+     - DR-5
+   * - ``+test=headerlike``
+     - case ``headerlike``, ``rst_map_n`` at 10% and 60% of a line packet, ``rst_pix_n`` at 8% and 35% with the rest of the packet still sent
+     - lines after a cut abandoned, no line with wrong corrections, correction back once the stream recovers
+     - DR-6
+   * - ``+test=late_line``
+     - case ``workload``, last word of lines 2 and 4 held to 40, 20, 5 and 0 clocks before and 1, 10, 25 and 40 clocks after the sol
+     - late lines abandoned as a whole, following lines corrected
+     - DR-7, R-1
+   * - ``+test=underrun``
+     - case ``basic``, line 1 of the second frame sent at one word per eight clk_map cycles
+     - ``map_underrun`` raised, next frame corrected and ``map_underrun`` cleared
+     - DR-5
+   * - ``+test=noconfig``
+     - case ``noconfig``, sustained pacing
+     - frame without the LUT of color 2 uncorrected, next frame corrected
+     -
+   * - ``+test=bigblocks``
+     - case ``bigblocks``, sustained pacing
+     - every line corrected
+     -
+
+Figures
+-------
+
+The workload run prints each figure on a line of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Result
+   * - ``pixel_rate_pct``
+     - corrected pixels out per active-line pixel of the corrected frames, in percent
+     - 100
+   * - ``pixel_latency``
+     - the longest time from input capture to output, in clk_pix clocks
+     - 7
+   * - ``decode_clocks``
+     - the longest time from the acceptance of a line packet's first payload word to that of its last, in clk_pix clocks, over line packets 2 onwards
+     - 807
+   * - ``decode_lanes``
+     - ``LANES`` of ``demura_pkg``
+     - 8
+
+Lines 0 and 1 are left out of ``decode_clocks`` because they follow the LUT packets in the FIFO, where each word takes four clocks to apply.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+test=NAME``
+     - ``workload``
+     - run to perform
+   * - ``+seed=N``
+     - 1
+     - seed for pixel gaps and idle bus values
+   * - ``+period_ns=R``
+     - 12.5
+     - clk_pix period
+   * - ``+map_phase_ns=R``
+     - 3.1
+     - delay of the first clk_map edge
+   * - ``+watchdog_ns=R``
+     - 3,000,000
+     - simulation time after which the run fails
+   * - ``+verbose``
+     -
+     - prints each reset
+
+Rules taken where the specification is silent
+---------------------------------------------
+
+- A frame whose sof comes before any frame header has been taken since the clk_pix reset is shown uncorrected, and ``map_underrun`` may rise during it but need not.
+- A frame header with a bad check word is not a stream error by itself, as in the model. Its frame is lost, so its lines are abandoned at their sols.
+- Words accepted in the clk_map edges before ``map_ready`` falls after ``rst_pix_n`` are lost, so the sender starts again from a frame header after every reset. After ``rst_pix_n`` alone in ``headerlike`` it sends the rest of the cut packet first.
+
+Running
+-------
+
+The bench is built with the kit cell models and the SRAM models in ``tb/models``::
+
+   verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module demura_tb \
+     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+     tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
+   obj_dir/Vdemura_tb +test=workload +period_ns=12.5
+
+The same file list runs in the team's simulator (see ``tools/``). All eleven runs take about 6 seconds together in Verilator.
