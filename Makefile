@@ -57,3 +57,31 @@ sim-unit:
 	done
 
 FORCE:
+
+# reference model and cases
+.PHONY: test-model check-cases
+test-model:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# The cases are generated files, so a fresh copy of the generator must write them again byte for byte.
+check-cases:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check/tests
+	cp -r model build/cases-check/
+	python3 build/cases-check/model/gen_cases.py > build/cases-check/gen.log
+	diff -r tests/cases build/cases-check/tests/cases
+
+# sign-off runs used by CI
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-function signoff-early ci
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP)_placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# the README's test command
+ci:
+	scripts/run_steps.sh test-model check-cases signoff-function synth place equiv-place signoff-early

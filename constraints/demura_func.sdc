@@ -47,6 +47,14 @@ set_input_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports {map_data* map_
 set_output_delay {*}[at_mean_arrival clk_map] -max 4.5 [get_ports {map_ready map_underrun}]
 set_output_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports {map_ready map_underrun}]
 
+# scan chain ports
+# The chains carry no functional data, but their ports still drive and load the first and last
+# scan registers, so they keep the west and east budget here.
+set_input_delay {*}[at_mean_arrival clk_pix] -max 5.0 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0.0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival clk_pix] -max 5.0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk_pix] -min 0.0 [get_ports scan_out*]
+
 # clock domain crossings
 # clk_pix and clk_map are asynchronous. Every crossing passes a two-stage synchronizer or is
 # qualified by one, so only a bound on the wire delay applies and hold is not checked.

@@ -27,6 +27,16 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
 name = "pixel_in_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
