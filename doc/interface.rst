@@ -105,7 +105,7 @@ A word is transferred on ``map_data`` at a rising edge of clk_map where ``map_va
 Pixel timing
 ------------
 
-A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the blanking that the source gives.
+A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. A sof must be captured more than seven clocks after the last active pixel of the previous frame, so that the previous frame has left ``pixel_out_*`` and vertical blanking has started. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the blanking that the source gives.
 
 Every pixel leaves ``pixel_out_*`` exactly seven clocks after it was captured by the west input register, so the figure from input register to output register is 7 (``bench_pixel_latency``). Valid, sol and sof are delayed with the data, whether or not the pixel is corrected. ``pixel_out_rgb`` is 0 when ``pixel_out_valid`` is low.
 

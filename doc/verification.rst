@@ -6,9 +6,11 @@ The top-level testbench ``tb/demura_tb.sv`` (module ``demura_tb``, instance ``du
 Stimulus
 --------
 
-clk_pix takes its period from ``+period_ns`` (12.5 ns). clk_map runs at 10 ns and starts after an offset given by ``+map_phase_ns`` (3.1 ns by default), so the crossing can be tried at other phases. The pixel side drives lines of 1,185 clocks with 720 valid pixels from the sol, and vertical blanking of five to eight line times. That is long enough for the three LUT loads of 1,024 clocks and the decode of lines 0 and 1, and the block does not depend on the blanking length. Inputs change on the falling edge of their clock. The testbench samples the outputs just before each edge.
+clk_pix takes its period from ``+period_ns`` (12.5 ns). clk_map runs at 10 ns and starts after an offset given by ``+map_phase_ns`` (3.1 ns by default), so the crossing can be tried at other phases. The pixel side drives lines of 1,185 clocks with 720 valid pixels from the sol, and vertical blanking of five to eight line times. That is long enough for the three LUT loads of 1,024 clocks and the decode of lines 0 and 1, and the block does not depend on the blanking length. Frames without configuration packets may have two line times of blanking. Inputs change on the falling edge of their clock. The testbench samples the outputs just before each edge.
 
 The map sender is a valid/ready source that holds each word until it is accepted. In the sustained pacing it offers a frame header and its configuration right after the previous frame's last line packet, lines 0 and 1 at once, and line packet ``k + 1`` from the sol of line ``k``. Each line packet then drains at the decode pace. The fast pacing offers every word at once, so a frame header reaches the block in the middle of the previous frame.
+
+An early line packet is offered before the sol of the line ahead of it, at a shift of whole clk_map clocks from a point 16 clk_pix clocks before that sol. The ``late_line`` run uses lines of 1,184 clocks for this, because 1,184 clk_pix clocks are exactly 1,480 clk_map clocks. Every sol then meets clk_map at the same phase, so each step of the shift moves the header by 10 ns against its sol, and over 20 steps the header reaches the block in each of the 16 clk_pix clocks before that sol. The claim of the half for the line follows its header by a fixed number of clocks, so while that number is below 16 the claim falls in the clock of the decision of the line ahead in at least one step, and the line must still be decoded.
 
 Resets driven from the pixel side are asserted and released on a falling edge of clk_pix, and ``rst_map_n`` alone in ``reset_map`` and ``headerlike`` on a falling edge of clk_map. The first clk_pix cycle after a release is taken as the third rising edge after the pin rises, since the two synchronizer stages take the first two. Pixels offered at those two edges must be ignored, and the testbench offers random ones there to check it. The sender shares ``rst_map_n``, so it drops its word in that reset, while it holds its word through ``rst_pix_n`` alone.
 
@@ -76,9 +78,9 @@ Runs
      - lines after a cut abandoned, no line with wrong corrections, correction back once the stream recovers
      - DR-6
    * - ``+test=late_line``
-     - case ``workload``, last word of lines 2 and 4 held to 40, 20, 5 and 0 clocks before and 1, 10, 25 and 40 clocks after the sol
-     - late lines abandoned as a whole, following lines corrected
-     - DR-7, R-1
+     - case ``workload`` with lines of 1,184 clocks, last word of lines 2 and 4 held to 40, 20, 5 and 0 clocks before and 1, 10, 25 and 40 clocks after the sol. Then five frames with the header of line packets 2 to 5 offered early with shifts of 0 to 19 clk_map clocks, and a frame whose last step word is held until 100 clk_map clocks after its sof, with no LUT packets
+     - late lines abandoned as a whole, following lines corrected, every early line corrected, the frame with the held step word uncorrected and the next one corrected
+     - DR-5, DR-7, R-1
    * - ``+test=underrun``
      - case ``basic``, line 1 of the second frame sent at one word per eight clk_map cycles
      - ``map_underrun`` raised, next frame corrected and ``map_underrun`` cleared
@@ -152,6 +154,7 @@ Rules taken where the specification is silent
 - A frame whose sof comes before any frame header has been taken since the clk_pix reset is shown uncorrected, and ``map_underrun`` may rise during it but need not.
 - A frame header with a bad check word is not a stream error by itself, as in the model. Its frame is lost, so its lines are abandoned at their sols.
 - Words accepted in the clk_map edges before ``map_ready`` falls after ``rst_pix_n`` are lost, so the sender starts again from a frame header after every reset. After ``rst_pix_n`` alone in ``headerlike`` it sends the rest of the cut packet first.
+- The sof of a frame is captured more than seven clocks after the last active pixel of the frame before it, so that pixel has left ``pixel_out_*`` first. Otherwise vertical blanking, as the specification defines it, would start inside the new frame, and the specification does not say how that frame's lines are decided.
 
 Running
 -------
@@ -164,4 +167,25 @@ The bench is built with the kit cell models and the SRAM models in ``tb/models``
      tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
    obj_dir/Vdemura_tb +test=workload +period_ns=12.5
 
-The same file list runs in the team's simulator (see ``tools/``). All eleven runs take about 6 seconds together in Verilator.
+The same file list runs in the team's simulator (see ``tools/``). All eleven runs take about 8 seconds together in Verilator.
+
+Mutant check
+------------
+
+The mutant check of the sign-off tool runs the testbench on mutants of the RTL. The two mutants below change nothing at the ports under any input that the specification allows, so no run catches them. The design is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can catch it
+   * - ``front_hold`` stuck at 0 in the enable of ``even_sum`` (``demura_decode_lane.sv``)
+     - A lane front only holds when its output word register is still full. At most one block is dispatched per clock and every lane has the same latency, so at most one lane word reaches the write arbiter per clock and it is written in that clock. No lane ever waits.
+   * - ``~write_enable`` inverted at ``csb0`` of a bank macro (``demura_bank_ram.sv``)
+     - Each write then lands one clock late, and the last written word is written again while the port is idle. A word is only lost when one bank is written in two consecutive clocks. Words written in consecutive clocks come from consecutive blocks of one line, because the lanes keep dispatch order and a new line starts at least three clocks after the last block of the line before. Those blocks go to banks ``b, b+1`` and then ``b+2, b+3``, so no bank is written twice in a row.
+
+Three more survivors differ only from an unknown start, in a case that the specification leaves open, or for input that it forbids:
+
+- ``rst_pix_n`` inverted in ``rst_both_n`` (``demura.sv``) moves the FIFO pointer reset from both resets to ``rst_map_n`` alone. Every reset also flushes the FIFO by moving its read pointer to its write pointer, so the FIFO is empty after any reset of at least 16 cycles, whatever the pointer values. Only a start with unknown pointers shows the difference. Verilator starts from zeros, while the team's simulator in four-state mode reports X on ``map_ready`` in ``basic`` and ``reset_min``.
+- ``sof_now`` stuck at 1 in ``active_now`` (``demura_line_control.sv``) matters only when a frame header is taken while a frame is open. That needs a sof captured exactly seven clocks after the last active pixel of the previous frame (see the rule above) and a header taken in the clock of a later sol.
+- The half state and owner check stuck at 1 in ``line_ready`` (``demura_line_control.sv``) matters only when the prefetch FIFO holds the first four groups of line ``k`` while its half is no longer being read. The reader fills the FIFO with line ``k`` only from a half it is reading for line ``k``, and it can release the half early only if the previous line consumed more than 720 pixels.

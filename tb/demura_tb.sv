@@ -32,6 +32,10 @@ module demura_tb;
 
   localparam int NO_HOLD = 100000;
 
+  // an early line packet is offered from this many clk_pix clocks before the sol of the
+  // line ahead of it, plus its own shift in clk_map clocks
+  localparam int EARLY_WINDOW = 16;
+
   // a line whose packet ends closer than this to its sol may go either way, because the
   // decode fill and the prefetch of four groups still follow its last word
   localparam int EARLY_MARGIN = 150;
@@ -116,6 +120,7 @@ module demura_tb;
   int max_latency;
 
   // pixel driver state
+  int line_clocks;
   int drive_line_id;
   int drive_index;
   int drive_frame_id;
@@ -146,6 +151,7 @@ module demura_tb;
   logic [31:0] patch_word [8];
   int hold_delta [LINE_SLOTS];
   int slow_gap [LINE_SLOTS];
+  int early_shift [LINE_SLOTS];
   int decode_clocks;
 
   // underrun model
@@ -492,7 +498,7 @@ module demura_tb;
       id = slot(b, k);
       column = 0;
       gap_budget = gaps ? 300 : 0;
-      for (int t = 0; t < LINE_CLOCKS; t++) begin
+      for (int t = 0; t < line_clocks; t++) begin
         @(negedge clk_pix);
         note_blank();
         if (k == cut_line && column == cut_column) begin
@@ -594,13 +600,15 @@ module demura_tb;
 
   // b is the pixel frame that shows this map frame, or -1 for none. A reset cuts the
   // frame short after the word it holds is accepted, and stop then gives its index.
+  // The word at pause_index is held back until after the sof of b.
   task automatic send_frame(input int sf, input int b, input int mode, output int stop,
-                            input int last_line = -1);
+                            input int last_line = -1, input int pause_index = -1, input bit send_luts = 1'b1);
     int first;
     int header;
     int last;
     int id;
     bit cut;
+    int next_packet;
     bit header_clean;
     real first_time;
     send_serial++;
@@ -609,7 +617,20 @@ module demura_tb;
     if (last_line < 0) last_line = case_lines - 1;
     first = sync_index(sf);
     header_clean = !(is_patched(first) || is_patched(first + 1) || is_patched(first + 2));
+    next_packet = first + 3;
     for (int i = first; i < line_header(sf, 0); i++) begin
+      if (i == next_packet) begin
+        next_packet = i + 1 + int'(stream_mem[i][15:0]);
+        if (!send_luts && stream_mem[i][31:28] == TYPE_LUT) begin
+          i = next_packet - 1;
+          continue;
+        end
+      end
+      if (i == pause_index) begin
+        map_idle();
+        wait (line_sol_edge[slot(b, 0)] != 0);
+        repeat (100) @(posedge clk_map);
+      end
       send_index(i, cut);
       if (cut) begin
         stop = i;
@@ -624,7 +645,15 @@ module demura_tb;
     for (int k = 0; k <= last_line; k++) begin
       id = (b >= 0) ? slot(b, k) : 0;
       if (b >= 0 && mode == SUSTAINED && k >= 2) begin
-        wait_sol(b, k - 1, cut);
+        if (early_shift[id] != NO_HOLD) begin
+          map_idle();
+          wait (line_sol_edge[slot(b, k - 2)] != 0 || map_cut);
+          wait (pix_edge >= line_sol_edge[slot(b, k - 2)] + line_clocks - EARLY_WINDOW || map_cut);
+          repeat (early_shift[id]) @(posedge clk_map);
+          cut = map_cut;
+        end else begin
+          wait_sol(b, k - 1, cut);
+        end
         if (cut) begin
           stop = accepted_index;
           end_cut();
@@ -641,7 +670,7 @@ module demura_tb;
         if (b >= 0 && i == last && hold_delta[id] != NO_HOLD) begin
           map_idle();
           wait (line_sol_edge[slot(b, k - 1)] != 0 || map_cut);
-          wait (pix_edge >= line_sol_edge[slot(b, k - 1)] + LINE_CLOCKS + hold_delta[id] - 1 || map_cut);
+          wait (pix_edge >= line_sol_edge[slot(b, k - 1)] + line_clocks + hold_delta[id] - 1 || map_cut);
         end
         send_index(i, cut);
         if (cut) begin
@@ -652,7 +681,8 @@ module demura_tb;
         if (i == header + 1) first_time = $realtime;
         if (i == last && b >= 0) begin
           line_done_edge[id] = pix_edge + 1;
-          if (mode == SUSTAINED && k >= 2 && slow_gap[id] == 0 && hold_delta[id] == NO_HOLD && patch_count == 0) begin
+          if (mode == SUSTAINED && k >= 2 && slow_gap[id] == 0 && hold_delta[id] == NO_HOLD && early_shift[id] == NO_HOLD
+              && patch_count == 0) begin
             if (int'(($realtime - first_time) / pix_period + 0.999) > decode_clocks) begin
               decode_clocks = int'(($realtime - first_time) / pix_period + 0.999);
             end
@@ -998,22 +1028,48 @@ module demura_tb;
   task automatic run_late_line();
     int stop;
     int deltas [8];
+    int sweep;
     deltas = '{-40, 40, -20, 10, -5, 1, 0, 25};
+    sweep = 5;
+
+    // 1,184 clk_pix clocks are a whole number of clk_map clocks, so every sol meets clk_map at one
+    // phase and each step of the shift moves a header by exactly one clk_map clock against its sol
+    line_clocks = LINE_CLOCKS - 1;
     start_run("workload");
     for (int b = 0; b < 4; b++) begin
       hold_delta[slot(b, 2)] = deltas[2 * b];
       hold_delta[slot(b, 4)] = deltas[2 * b + 1];
     end
+    for (int b = 5; b < 5 + sweep; b++) begin
+      for (int k = 2; k < case_lines; k++) early_shift[slot(b, k)] = (b - 5) * (case_lines - 2) + k - 2;
+    end
+    for (int k = 0; k < case_lines; k++) line_req[slot(5 + sweep, k)] = REQ_PASS_FAULT;
     fork
       begin
-        drive_idle(5 * LINE_CLOCKS);
+        drive_idle(5 * line_clocks);
         for (int b = 0; b < 4; b++) begin
           drive_frame(b, b % case_frames);
-          drive_idle(5 * LINE_CLOCKS);
+          drive_idle(5 * line_clocks);
         end
+        drive_frame(4, 1);
+        for (int b = 5; b < 5 + sweep; b++) begin
+          drive_idle(2 * line_clocks);
+          drive_frame(b, 2);
+        end
+        drive_idle(3 * line_clocks);
+        drive_frame(5 + sweep, 1);
+        drive_idle(2 * line_clocks);
+        drive_frame(6 + sweep, 2);
+        drive_idle(line_clocks);
       end
       begin
         for (int b = 0; b < 4; b++) send_frame(b % case_frames, b, SUSTAINED, stop);
+        send_frame(1, 4, SUSTAINED, stop);
+        for (int b = 5; b < 5 + sweep; b++) send_frame(2, b, SUSTAINED, stop);
+
+        // the last step word waits until after the sof, so that frame is shown uncorrected
+        send_frame(1, 5 + sweep, SUSTAINED, stop, -1, find_packet(1, TYPE_STEP, 0) + 3, 1'b0);
+        send_frame(2, 6 + sweep, SUSTAINED, stop);
       end
     join
     if (abandoned_lines < 4) fail($sformatf("only %0d lines completed after their sol", abandoned_lines));
@@ -1059,6 +1115,7 @@ module demura_tb;
     pix_held = 1'b1;
     check_on = 1'b0;
     max_latency = 0;
+    line_clocks = LINE_CLOCKS;
     drive_line_id = 0;
     drive_index = 0;
     drive_frame_id = 0;
@@ -1102,6 +1159,7 @@ module demura_tb;
       line_done_edge[n] = 0;
       hold_delta[n] = NO_HOLD;
       slow_gap[n] = 0;
+      early_shift[n] = NO_HOLD;
     end
     for (int n = 0; n < MAX_FRAMES; n++) begin
       frame_case[n] = 0;
