@@ -77,7 +77,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-function signoff-early ci
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP)_placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
