@@ -20,3 +20,7 @@ SIM_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	$(addprefix -v ,$(wildcard tb/models/*.v))
 SIM_SEED ?= 1
+
+# simulation threads for the sign-off checks
+SIM_THREADS ?= 4
+SIM_THREAD_FLAGS = --threads $(SIM_THREADS)
