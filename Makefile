@@ -15,6 +15,7 @@ UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks.mk
 
 .PHONY: help synth equiv-synth equiv-place sim-unit FORCE
 
