@@ -1,0 +1,99 @@
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/floorplan/demura.odb
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+set block [ord::get_db_block]
+
+# conb_1 next to some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The logic column is held to COLUMN_MAX_DENSITY during global placement, so that what does not fit
+# spreads into the channels beside it. The limit goes again before legalization, which rejects taps
+# under a blockage.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_limit [create_blockage -max_density [expr {round(100 * $::env(COLUMN_MAX_DENSITY))}] -region [list \
+  [[odb::dbDoubleProperty_find $block column_left] getValue] [expr {[$core yMin] / double($dbu)}] \
+  [[odb::dbDoubleProperty_find $block column_right] getValue] [expr {[$core yMax] / double($dbu)}]]]
+
+# first placement orders the scan chains
+global_placement -density $::env(PLACE_DENSITY)
+scan_stitch_chains
+
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $column_limit
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# slow-corner setup by clock, fast-corner hold, and cell area
+estimate_parasitics -placement
+set report [open $::env(STAGE_DIR)/timing.rpt w]
+foreach clock {clk_pix clk_map asynchronous} {
+  set worst ""
+  set total 0.0
+  set ends 0
+  foreach path [find_timing_paths -path_group $clock -corner slow -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr ends
+    }
+  }
+  puts $report [format "%s setup WNS %.3f ns TNS %.3f ns failing endpoints %d" $clock $worst $total $ends]
+}
+set hold [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0]
+puts $report [format "hold WNS %.3f ns (fast corner, ideal clocks)" [get_property $hold slack]]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+puts $report [format "standard-cell area %.0f um2 without taps" $cell_area]
+close $report
+
+# slow-corner slew at the SRAM data and control inputs, with the count of address and mask pins over
+# the 0.04 ns of their Liberty; the clock pins wait for the tree
+set slew_report [open $::env(STAGE_DIR)/macro_slew.rpt w]
+puts $slew_report [format "%-36s %-12s %9s %9s" macro worst_pin slew_ns over_0.04]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[regexp {^clk} [get_property $pin name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_property $pin name]
+    }
+    if {[regexp {^(addr|wmask)} [get_property $pin name]] && $slew > 0.04} {
+      incr over
+    }
+  }
+  puts $slew_report [format "%-36s %-12s %9.3f %9d" [$inst getName] $worst_pin $worst $over]
+}
+close $slew_report
+
+report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_DIR)/drv.rpt
+
+source $flow_dir/report_regions.tcl
+
+write_db $::env(STAGE_DIR)/demura.odb
+write_def $::env(STAGE_DIR)/demura_placed.def
+write_verilog $::env(STAGE_DIR)/demura_placed.v

@@ -1,0 +1,43 @@
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set macro_view_dir $::env(MACRO_VIEWS)
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+
+set_thread_count $::env(PNR_THREADS)
+
+# physical views
+if {$input_db eq ""} {
+  read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+  foreach master $sram_masters {
+    read_lef $macro_view_dir/$master.lef
+  }
+} else {
+  read_db $input_db
+}
+
+# timing views
+# The SRAMs have a typical view only, so the same copy serves both corners and the SDC derates it.
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $macro_view_dir/$master.lib
+  read_liberty -corner fast $macro_view_dir/$master.lib
+}
+
+if {$input_db eq ""} {
+  read_verilog $::env(NETLIST)
+  link_design demura
+}
+
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# the floorplan sets the layers once its tracks exist
+if {$input_db ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}

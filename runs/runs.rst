@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run below stopped at global route. Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates and uncertainty, and hold at the fast corner, both with ideal clocks before the tree. Area is the standard-cell area after placement, without taps. Detailed routing has not been run, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Outline
+     - Stage reached
+     - WNS clk_pix / clk_map (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC count
+     - Area (um2)
+   * - :doc:`first_netlist_global_route`
+     - 1
+     - A
+     - global route
+     - +1.492 / +2.827
+     - 0
+     - not reported
+     - 14,766
+     - not run
+     - not reported
+   * - :doc:`first_netlist_global_route`
+     - 2
+     - B
+     - global route
+     - +0.144 / +3.066
+     - 0
+     - not reported
+     - 9,068
+     - not run
+     - not reported
+   * - :doc:`column_density_cap`, column and gap limits
+     - 2
+     - A
+     - global route
+     - +1.000 / +3.121
+     - 0
+     - not reported
+     - 5,409
+     - not run
+     - not reported
+   * - :doc:`column_density_cap`, adopted
+     - 3
+     - A
+     - global route
+     - +1.005 / +1.898
+     - 0
+     - +0.054
+     - 98
+     - not run
+     - 723,765
+   * - :doc:`column_density_cap`, adopted
+     - 3
+     - B
+     - global route
+     - +0.317 / +2.156
+     - 0
+     - +0.125
+     - 2,656
+     - not run
+     - 735,945
+
+Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s and global route 9 s.
