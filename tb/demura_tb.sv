@@ -717,6 +717,11 @@ module demura_tb;
   // common start: both resets from whatever state the registers hold
   task automatic start_run(input string name, input int clocks = 40);
     load_case(name);
+
+    // a random start can leave the pins low already, and then no reset edge would reach the registers
+    rst_pix_n = 1'b1;
+    rst_map_n = 1'b1;
+    #1;
     rst_pix_n = 1'b0;
     rst_map_n = 1'b0;
     pix_held = 1'b1;
@@ -970,10 +975,10 @@ module demura_tb;
     int serial;
     int payload;
     int offsets [2];
+    start_run("headerlike");
     payload = int'(stream_mem[line_header(0, 2)][15:0]);
     offsets[0] = payload * 35 / 100;
     offsets[1] = payload * 8 / 100;
-    start_run("headerlike");
     serial = send_serial + 1;
     fork
       begin
