@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. The status column says whether that test or run has been run on the current design and what it showed.
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. The status column says what that test or run showed on the design at commit 120bd14 (bench runs through the sign-off command, layout figures from ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -18,106 +18,106 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Pin map read from the LEF by script; every pin side faces at least 40 um of rows; bank ports drive the address pins from within 100 um; pins no cell can serve are listed under ``[[timing.macro_pin]]``.
      - Floorplan check in CI (pin edge and distance to the nearest row, failing above 150 um); slow-corner slew report on the macro pins after placement.
-     - see runs/
+     - floorplan check passes: every macro pin within 5.6 um of a row; address pins remain listed (slew 0.30 to 0.37 ns)
    * - DR-2
      - The SRAM rings on met3 and met4 are reachable only from met5, so a grid without met5 leaves the macro supplies open.
      - high
      - met5 straps at the top's pitch inside the block, a met4-to-met5 macro grid on every ring, exported as supply pins.
      - ``check_power_grid`` and a per-macro via query after the grid step; sign-off layout group.
-     - see runs/
+     - grid checks pass after the grid step, every SRAM with met4 to met5 vias
    * - DR-3
      - Three macro rows leave about 200 um for four channels, and revision B about 30 um for the two northern ones.
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - see runs/
+     - both outlines routed globally: overflow 98 tracks (A) and 2,656 (B), open
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium
      - Bank ports beside their banks; column planned at 60% at most.
      - Cell area per region after global placement, then global-route overflow.
-     - see runs/
+     - column at 0.46 density after placement, channels 0.60 to 0.80
    * - DR-5
      - Without line numbers and a held frame header, a dropped line or a map reset shifted every later frame by lines, and new quantizer steps reached blocks in flight.
      - high
      - Frame header held until blanking, numbered line packets, a valid flag per configuration item, steps carried with each block, LUT writes only in blanking.
      - Bench runs ``stream_error`` and ``reset_map``; RTL assertion that LUT writes happen only in blanking.
-     - open
+     - passes (stream_error, reset_map); the LUT-write assertion is in the RTL and was seen to fail when inverted
    * - DR-6
      - After a one-domain reset the parser could lock onto a payload word that looks like a header.
      - high
      - Sync word and check word in every frame header; configuration accepted only after a checked header.
      - Bench run ``headerlike``: resets at a spread of word offsets of a line packet whose payload holds header encodings.
-     - open
+     - passes (headerlike)
    * - DR-7
      - A line completing just after its sol was prefetched anyway and every later line was one line late.
      - high
      - The decision at sol is final; abandoned halves are released, late writes ignored, prefetch entries tagged by line.
      - Bench run ``late_line``: completion from 40 clocks before to 40 after the sol.
-     - open
+     - passes (late_line)
    * - DR-8
      - ``map_ready`` stayed high after a clk_pix reset and accepted words, and a clk_map reset made the write pointer jump three Gray bits.
      - medium
      - FIFO pointers cleared only while both domains are in reset; a one-domain reset flushes by moving the read pointer; ``map_ready`` lowered by a synchronized reset (see R-2).
      - Bench runs ``reset_pix``, ``reset_map`` and ``reset_min``.
-     - open
+     - passes (reset_pix, reset_map, reset_min)
    * - DR-9
      - Nine lanes need more than one block per clock from a 32-bit read side.
      - medium
      - ``LANES`` limited to 6 to 8 (see R-6).
      - Workload figure ``decode_clocks`` times ``decode_lanes`` against the locked goal.
-     - open
+     - passes: 807 x 8 = 6,456
    * - DR-10
      - The fill of about 30 clocks puts a line's decode at 837 to 846 clocks against 810.
      - medium
      - The 810 clocks are lane occupancy; the fill lies inside the line time, and the locked goal allows 5%.
      - Workload figures ``decode_clocks`` and ``decode_lanes``.
-     - open
+     - passes: see DR-9; the unit bench measured 833 to 837 clocks from claim to last write
    * - DR-11
      - With one packing register per lane, two words for one bank in one clock stalled lanes 104 times a line.
      - medium
      - An output word register per lane beside its packing register.
      - Workload decode figure.
-     - open
+     - passes (workload)
    * - DR-12
      - An 8-word FIFO with three-stage synchronizers sustained only 0.80 to 0.89 words per clock.
      - medium
      - 16-word FIFO with two-stage synchronizers.
      - Workload with ``map_valid`` held through each line packet.
-     - open
+     - passes (workload)
    * - R-1
      - A line completed one clock before its sol was accepted with an empty prefetch FIFO, so its first pixels had no correction.
      - high
      - A line is accepted at its sol only if its first four groups are in the prefetch FIFO; otherwise it is abandoned.
      - Bench run ``late_line``.
-     - open
+     - passes (late_line)
    * - R-2
      - An asynchronous clear of ``map_ready`` by ``rst_pix_n`` could change the output at any point of the clk_map cycle, and it rose before the clk_pix logic left reset.
      - high
      - ``map_ready`` is a clk_map register, lowered and raised only on clk_map edges from a synchronized copy of the clk_pix reset; words accepted in those two or three edges are flushed.
      - Bench runs ``reset_pix`` and ``reset_min``.
-     - open
+     - passes (reset_pix, reset_min)
    * - R-3
      - A clk_map reset alone dropped FIFO words from the middle of a packet without telling the parser.
      - high
      - The clk_pix side sees the clk_map reset through a synchronizer; the parser searches for the next sync word, the line in progress is abandoned, and an unfinished configuration item stays invalid.
      - Bench run ``reset_map``.
-     - open
+     - passes (reset_map)
    * - R-4
      - With pixels started before the map stream, the first header was held for ever because no line count was known.
      - high
      - Until a header is taken, line control ends the frame with the held header's count, including when that line has already passed.
      - Bench run ``basic``.
-     - open
+     - passes (basic)
    * - R-5
      - Revision B leaves no spare channel height, and its outline was not tried before the floorplan was fixed.
      - medium
      - Both outlines are globally routed with the first netlist before the floorplan is fixed.
      - Global route of both outlines.
-     - see runs/
+     - done: channels of at least 54 um in both outlines; revision B overflow open
    * - R-6
      - Two write buses carry two words per clock, but nine lanes make 2.25.
      - medium
      - ``LANES`` limited to 6 to 8, which the requirements accept.
      - Elaboration check in the RTL; decode pace simulation at each ``LANES``.
-     - open
+     - RTL refuses LANES above 8; decode pace at 6 and 7 lanes not simulated yet

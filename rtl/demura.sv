@@ -282,4 +282,7 @@ module demura (
     );
   end
 
+  // lut writes only in vertical blanking, while no pixel uses the weights
+  assert property (@(posedge clk_pix) disable iff (!rst_pix_sync_n) (|lut_write) |-> vblank);
+
 endmodule
