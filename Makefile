@@ -86,3 +86,14 @@ signoff-early: place
 # the README's test command
 ci:
 	scripts/run_steps.sh test-model check-cases signoff-function synth place equiv-place signoff-early
+
+# decode pace at each lane count the specification accepts; 9 must be refused at elaboration
+.PHONY: sim-pace
+sim-pace:
+	@set -e; for lanes in 6 7 8; do \
+		echo "== LANES=$$lanes"; \
+		$(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=$$lanes --seed $(SIM_SEED) | grep -E "decode clocks|BENCH"; \
+	done
+	@echo "== LANES=9"
+	@if $(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=9 --seed $(SIM_SEED) > build/pace9.log 2>&1; then \
+		echo "LANES=9 was not refused"; exit 1; else grep -m1 -i "LANES" build/pace9.log; fi

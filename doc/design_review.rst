@@ -120,4 +120,4 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - ``LANES`` limited to 6 to 8, which the requirements accept.
      - Elaboration check in the RTL; decode pace simulation at each ``LANES``.
-     - RTL refuses LANES above 8; decode pace at 6 and 7 lanes not simulated yet
+     - passes: make sim-pace gives 6,612, 6,643 and 6,680 clocks times lanes at 6, 7 and 8 lanes, and refuses 9

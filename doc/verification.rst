@@ -189,3 +189,27 @@ Three more survivors differ only from an unknown start, in a case that the speci
 - ``rst_pix_n`` inverted in ``rst_both_n`` (``demura.sv``) moves the FIFO pointer reset from both resets to ``rst_map_n`` alone. Every reset also flushes the FIFO by moving its read pointer to its write pointer, so the FIFO is empty after any reset of at least 16 cycles, whatever the pointer values. Only a start with unknown pointers shows the difference. Verilator starts from zeros, while the team's simulator in four-state mode reports X on ``map_ready`` in ``basic`` and ``reset_min``.
 - ``sof_now`` stuck at 1 in ``active_now`` (``demura_line_control.sv``) matters only when a frame header is taken while a frame is open. That needs a sof captured exactly seven clocks after the last active pixel of the previous frame (see the rule above) and a header taken in the clock of a later sol.
 - The half state and owner check stuck at 1 in ``line_ready`` (``demura_line_control.sv``) matters only when the prefetch FIFO holds the first four groups of line ``k`` while its half is no longer being read. The reader fills the FIFO with line ``k`` only from a half it is reading for line ``k``, and it can release the half early only if the previous line consumed more than 720 pixels.
+
+Decode pace by lane count
+-------------------------
+
+``make sim-pace`` runs the decoder's unit testbench (``tb/unit/demura_decoder_tb.sv``) at each lane count, with a line of 810 blocks averaging about 27.5 bits, and measures the clocks from the claim of the half to the last word written. That figure includes the fill, which the port measure of the workload leaves out. Nine lanes are refused at elaboration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Decode clocks
+     - Clocks times lanes (limit 6,804)
+   * - 6
+     - 1,102
+     - 6,612
+   * - 7
+     - 949
+     - 6,643
+   * - 8
+     - 835
+     - 6,680
+   * - 9
+     - refused
+     -

@@ -2,7 +2,7 @@
 
 module demura_decoder_tb;
 
-  localparam int LANES = demura_pkg::LANES;
+  parameter int LANES = demura_pkg::LANES;
   localparam int WORDS_PER_HALF = demura_pkg::WORDS_PER_HALF;
   localparam int MAX_WORDS = 4096;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -48,7 +48,9 @@ module demura_decoder_tb;
   logic [17:0] write_row;
   logic [63:0] write_data;
 
-  demura_decoder dut (
+  demura_decoder #(
+    .LANES(LANES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
