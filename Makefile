@@ -85,7 +85,7 @@ signoff-early: place
 
 # the README's test command
 ci:
-	scripts/run_steps.sh test-model check-cases signoff-function synth place equiv-place signoff-early
+	scripts/run_steps.sh test-model check-cases sim-unit sim-pace signoff-function synth place equiv-place signoff-early
 
 # decode pace at each lane count the specification accepts; 9 must be refused at elaboration
 .PHONY: sim-pace
