@@ -68,16 +68,51 @@ The architecture estimates about 37,000 cells with eight lanes. The locked limit
 Synthesis
 ---------
 
-The first synthesis figures are recorded in ``runs/``.
+Synthesis at the slow corner gives 38,370 cells, of which 10,609 are registers and 11 are clock gates, with ``LANES`` = 8 (commit 3c93ad5). Each lane takes about 3,450 cells, so seven lanes would give about 34,900 and six about 31,500. Eight lanes come nearest 37,000 and are kept. The correction reader is the largest unit after the lanes (about 6,000 cells), because its prefetch FIFO holds four groups of 288 bits.
+
+Scan replacement raises the standard-cell area from the synthesis estimate to 569,389 um2, mostly because 8,784 enable flops become scan flops with an enable (``sedfxtp``). The core is sized from that scan netlist.
 
 Floorplan
 ---------
 
-The floorplan is derived in ``flow/floorplan.tcl`` and its figures are recorded in ``runs/``. Its rules are these:
+The floorplan is derived in ``flow/floorplan.tcl`` from the scan netlist and the LEF pin map. Its rules are these:
 
 - the core is sized for 43% utilization, defined as the standard-cell area of the scan-inserted netlist over the core area that the macros and their 10 um halos leave free;
 - the macros stand in three rows, with a logic column between a west and an east group, and every macro side that carries pins faces at least 40 um of placeable rows;
 - the west and east pins sit in the lower part of their edges, clear of revision B's north strip, the north pins sit over the logic column and the south pins under it;
 - signals route on met1 to met4, and met5 carries the top's straps, which join every SRAM ring through a met4-to-met5 macro grid.
 
-Revision B removes a strip along the north edge equal to one tenth of the free area (about 0.1 mm2, or 40 um of height on a 2.47 mm wide core), which raises utilization to 43 / 0.9 = 47.8%. It keeps the west, east and south pins in place and moves the north pins down with the edge in the same order.
+Revision B removes a strip along the north edge equal to one tenth of the free area, which raises utilization to about 43 / 0.9 = 47.8% (47.73% measured). It keeps the west, east and south pins in place and moves the north pins down with the edge in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - die
+     - 2546.56 x 1596.64 um
+     - 2546.56 x 1542.24 um
+   * - core
+     - 2535.52 x 1585.76 um
+     - 2535.52 x 1531.36 um
+   * - macro area, halo area
+     - 2,601,589 um2, 95,168 um2
+     - same
+   * - free area
+     - 1,323,969 um2
+     - about 1,193,000 um2
+   * - utilization of the free area
+     - 43.01%
+     - 47.73%
+   * - logic column
+     - 316.48 um wide
+     - same
+   * - channels N, A, B, S
+     - 75.8, 78.5, 97.5, 54.4 um
+     - 62.2, 64.9, 73.1, 54.4 um
+
+The north strip of revision B is 51.68 um, one tenth of the free area rounded to whole rows. It is wider than the architecture's 40 um because the scan netlist is larger than its estimate. Every channel of both revisions keeps more than 40 um. Channel heights follow the count of nets on the macro sides that face each channel, with the pixel ports added to channel B, and revision A adds the strip to channels N, A and B, so channel S is the same in both. The buffer macros are turned R0 or MX so that their read data faces a shared channel.
+
+The met5 straps stand for the top's straps at 1.6 um width, 27.2 um pitch and 13.6 um offset, set in one place in ``flow/flow.mk``. These values are the block's assumption until the integration notes give the top's, and must be checked against them.
+
