@@ -306,6 +306,33 @@ proc driver_iterm_of {inst} {
   }
 }
 
+# port that drives a net through buffers and an even number of inverters
+proc port_behind_buffers {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "" : [$bterm getName]}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__(clk)?(inv|invlp)_\d+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {__(clk)?(buf|dlygate4sd\d|dlymetal6s\ds|dlybuf4s\d+)_\d+$} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc scan_sink {net} {
   set through {}
   foreach iterm [$net getITerms] {
@@ -320,6 +347,13 @@ proc scan_sink {net} {
     }
     if {[regexp {__(clk)?(buf|bufbuf|inv|bufinv|invlp|dlygate4sd\d|dlymetal6s\ds|dlybuf4s\d+)_\d+$} $master]} {
       lappend through $inst
+    }
+    # the scan_out gate, held open by scan_mode
+    if {[regexp {__and2_\d+$} $master]} {
+      set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+      if {[port_behind_buffers [$other getNet]] eq "scan_mode"} {
+        lappend through $inst
+      }
     }
   }
   foreach bterm [$net getBTerms] {

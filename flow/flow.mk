@@ -1,13 +1,16 @@
 REVISION ?= A
+-include tools/pnr.mk
 ifeq ($(REVISION),B)
 RUN_NAME ?= demura_revb
 else
 RUN_NAME ?= demura
 endif
 RUN_DIR ?= build/$(RUN_NAME)
+FINAL_DIR = $(RUN_DIR)/final
 REVISION_A_DIR ?= build/demura
 NETLIST ?= build/demura/synth/demura.v
 SDC_FILE ?= constraints/demura_func.sdc
+SHIFT_SDC_FILE ?= constraints/demura_shift.sdc
 MACRO_VIEWS ?= $(RUN_DIR)/macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
@@ -38,16 +41,41 @@ export PDN_MET5_OFFSET = 13.6
 export PLACE_DENSITY = 0.55
 export SCAN_CHAIN_COUNT = 8
 
+# clock tree and repair
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_TOOL_ARGS ?=
+export REPAIR_TOOL_ARGS ?=
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+
 # global route
 export GROUTE_MAX_OVERFLOW = 0
 
-export REVISION NETLIST SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
+# detailed route
+# After the tree the global route keeps about 185 tracks of overflow, at most 2 on any gcell edge and
+# all at the mouths of the west macro gaps, which neither clock layers, non-default rules nor cell
+# padding removed. The detailed router is given that much and judged on its own violation count.
+export ROUTE_MAX_OVERFLOW = 200
+export DROUTE_MAX_SETUP_MISS = 0.2
+export DROUTE_TIME_LIMIT = 2400
+
+# ECO on the routed layout
+# Hold is padded to a smaller margin than before routing, because each buffer added here reroutes its nets.
+export ECO_HOLD_SLACK_MARGIN = 0.05
+export ECO_NEIGHBOUR_DISTANCE = 10
+
+export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
 export PNR_THREADS
 
 FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
   MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAIN_COUNT
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
 # date moves only then.
@@ -57,12 +85,16 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: floorplan place groute FORCE
+.PHONY: floorplan place groute cts route eco FORCE
 FORCE:
 
 floorplan: $(RUN_DIR)/floorplan/demura.odb
 place: $(RUN_DIR)/place/demura.odb
 groute: $(RUN_DIR)/groute/demura.odb
+cts: $(RUN_DIR)/cts/demura.odb
+route: $(RUN_DIR)/route/demura.odb
+eco: $(RUN_DIR)/eco/demura.odb
+final: $(FINAL_DIR)/demura.gds
 
 # run-time copies of the SRAM views
 $(MACRO_VIEWS)/inputs.sha: FORCE
@@ -100,6 +132,59 @@ $(RUN_DIR)/groute/inputs.sha: $(RUN_DIR)/place/demura.odb FORCE
 
 $(RUN_DIR)/groute/demura.odb: $(RUN_DIR)/groute/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; rm -f $@; exit 1; }
+
+$(RUN_DIR)/cts/inputs.sha: $(RUN_DIR)/place/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/place/demura.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/report_timing.tcl,\
+	  $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+$(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
+	STAGE_DIR=$(@D) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
+
+$(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl flow/report_timing.tcl,\
+	  ROUTE_MAX_OVERFLOW DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+$(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
+	STAGE_DIR=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
+	@cat $(@D)/route.rpt
+
+$(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/report_timing.tcl,\
+	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+$(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
+	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
+	@cat $(@D)/eco.rpt
+
+# final layout
+# FINAL_STAGE names the routed stage whose layout becomes the final one. It is route while the ECO
+# adds more slew misses than it cures (runs/clock_tree_route_eco.rst).
+FINAL_STAGE ?= route
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(SRAM_MASTERS)))
+GDS_CELL_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/,$(addsuffix .gds,$(SRAM_MASTERS)))
+
+$(FINAL_DIR)/inputs.sha: $(RUN_DIR)/$(FINAL_STAGE)/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/$(FINAL_STAGE)/demura.def flow/def2gds.py $(GDS_LEF_FILES),FINAL_STAGE)
+
+$(FINAL_DIR)/demura.gds: $(FINAL_DIR)/inputs.sha
+	for file in demura.def demura.odb demura.v demura.spef; do cp $(RUN_DIR)/$(FINAL_STAGE)/$$file $(@D)/; done
+	echo $(FINAL_STAGE) > $(@D)/stage
+	GDS_LEF_FILES="$(GDS_LEF_FILES)" GDS_CELL_FILES="$(GDS_CELL_FILES)" \
+	  python3 flow/def2gds.py $(@D)/demura.def $@ $(PLATFORM_DIR)/sky130hd.lyt > $(@D)/gds.log 2>&1 || \
+	  { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+	@cat $(@D)/gds.log
+
+# timing of the final layout in each mode, from its own extraction
+.PHONY: report-modes
+report-modes: $(FINAL_DIR)/demura.gds
+	for mode in func shift; do \
+	  SDC_FILE=constraints/demura_$$mode.sdc FINAL_DIR=$(FINAL_DIR) REPORT=$(FINAL_DIR)/timing_$$mode.rpt \
+	    $(PNR) flow/report_mode.tcl > $(FINAL_DIR)/report_$$mode.log 2>&1 || { tail -5 $(FINAL_DIR)/report_$$mode.log; exit 1; }; \
+	  echo "== $$mode"; sed -n '1,/^standard-cell/p' $(FINAL_DIR)/timing_$$mode.rpt; \
+	done
 
 # picture of the placed layout
 OPENROAD ?= openroad

@@ -1,6 +1,6 @@
 set scan_chain_count $::env(SCAN_CHAIN_COUNT)
 set scan_lockup_master sky130_fd_sc_hd__dlxtn_1
-set scan_port_buffer_master sky130_fd_sc_hd__buf_2
+set scan_port_gate_master sky130_fd_sc_hd__and2_2
 
 proc scan_twin {master_name} {
   if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d+)$} $master_name -> kind drive]} {
@@ -25,7 +25,7 @@ proc is_scan_flop {inst} {
 
 # standard-cell area of the netlist once every flop has its scan twin and the chains are stitched
 proc scan_netlist_area {} {
-  global scan_chain_count scan_lockup_master scan_port_buffer_master
+  global scan_chain_count scan_lockup_master scan_port_gate_master
   set db [ord::get_db]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,7 +40,7 @@ proc scan_netlist_area {} {
     set area [expr {$area + [scan_master_area $master]}]
   }
   set area [expr {$area + [scan_master_area [$db findMaster $scan_lockup_master]]}]
-  return [expr {$area + $scan_chain_count * [scan_master_area [$db findMaster $scan_port_buffer_master]]}]
+  return [expr {$area + $scan_chain_count * [scan_master_area [$db findMaster $scan_port_gate_master]]}]
 }
 
 proc scan_replace_flops {} {
@@ -176,7 +176,7 @@ proc scan_flop_table {} {
 }
 
 proc scan_stitch_chains {} {
-  global scan_chain_count scan_lockup_master scan_port_buffer_master
+  global scan_chain_count scan_lockup_master scan_port_gate_master
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -228,6 +228,7 @@ proc scan_stitch_chains {} {
   }
 
   # stitch
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
   set lockups 0
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -264,10 +265,14 @@ proc scan_stitch_chains {} {
     }
     set out_net [new_net $block $out_name]
     $scan_out connect $out_net
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer_master] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out_net
-    place_near $buffer $previous
+    # The port is gated with scan_mode because most chains end on a flop without reset, whose value
+    # would otherwise reach scan_out unknown in mode func. The instance keeps the buffer's old name,
+    # which the utilization check counts.
+    set gate [odb::dbInst_create $block [$db findMaster $scan_port_gate_master] "scan_out_buffer_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $out_net
+    place_near $gate $previous
     puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
   }
   puts "scan: $total flops in $scan_chain_count chains, $lockups lockup latches"

@@ -31,7 +31,11 @@ if {$input_db eq ""} {
   link_design demura
 }
 
+# Stages after the tree set ::clock_tree_built before this file, so that the port budgets follow the tree.
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}

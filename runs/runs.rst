@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below stopped at global route. Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates and uncertainty, and hold at the fast corner, both with ideal clocks before the tree. Area is the standard-cell area after placement, without taps. Detailed routing has not been run, so no DRC count exists yet.
+Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates and uncertainty, and hold at the fast corner. Runs that stopped at global route use ideal clocks and the area after placement. The routed run uses propagated clocks and the extraction of the routed layout, and its area is that of the final layout. Area excludes taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +66,15 @@ Every run below stopped at global route. Setup slack is taken at the slow corner
      - 2,656
      - not run
      - 735,945
+   * - :doc:`clock_tree_route_eco`
+     - 3
+     - A
+     - routed, GDS
+     - +0.212 / +1.543
+     - 0 (one max-delay path at -2.67)
+     - +0.033
+     - 187
+     - 0
+     - 782,347
 
-Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s and global route 9 s.
+Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes.

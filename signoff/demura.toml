@@ -67,41 +67,33 @@ stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 # SRAM pins held to the SDC slew limit
-# Draft: every address and mask pin, until placement shows which pins a driver beside the macro can serve.
+# Every address pin is driven from logic. With a clkbuf_16 placed at each pin and driven by a clkbuf_4,
+# the slow corner still gave 0.070 to 0.076 ns at the pins, so no cell meets the 0.04 ns of the Liberty.
+# The write mask pins are tied by conb_1 cells and never switch, so they keep that limit.
 [[timing.macro_pin]]
 name = [
   "g_bank[0].u_port.u_ram.u_macro/addr0*",
   "g_bank[0].u_port.u_ram.u_macro/addr1*",
-  "g_bank[0].u_port.u_ram.u_macro/wmask0*",
   "g_bank[1].u_port.u_ram.u_macro/addr0*",
   "g_bank[1].u_port.u_ram.u_macro/addr1*",
-  "g_bank[1].u_port.u_ram.u_macro/wmask0*",
   "g_bank[2].u_port.u_ram.u_macro/addr0*",
   "g_bank[2].u_port.u_ram.u_macro/addr1*",
-  "g_bank[2].u_port.u_ram.u_macro/wmask0*",
   "g_bank[3].u_port.u_ram.u_macro/addr0*",
   "g_bank[3].u_port.u_ram.u_macro/addr1*",
-  "g_bank[3].u_port.u_ram.u_macro/wmask0*",
   "g_bank[4].u_port.u_ram.u_macro/addr0*",
   "g_bank[4].u_port.u_ram.u_macro/addr1*",
-  "g_bank[4].u_port.u_ram.u_macro/wmask0*",
   "g_bank[5].u_port.u_ram.u_macro/addr0*",
   "g_bank[5].u_port.u_ram.u_macro/addr1*",
-  "g_bank[5].u_port.u_ram.u_macro/wmask0*",
   "g_bank[6].u_port.u_ram.u_macro/addr0*",
   "g_bank[6].u_port.u_ram.u_macro/addr1*",
-  "g_bank[6].u_port.u_ram.u_macro/wmask0*",
   "g_color[0].u_lane.u_ram.u_macro/addr0*",
   "g_color[0].u_lane.u_ram.u_macro/addr1*",
-  "g_color[0].u_lane.u_ram.u_macro/wmask0*",
   "g_color[1].u_lane.u_ram.u_macro/addr0*",
   "g_color[1].u_lane.u_ram.u_macro/addr1*",
-  "g_color[1].u_lane.u_ram.u_macro/wmask0*",
   "g_color[2].u_lane.u_ram.u_macro/addr0*",
   "g_color[2].u_lane.u_ram.u_macro/addr1*",
-  "g_color[2].u_lane.u_ram.u_macro/wmask0*",
 ]
-reason = "the Liberty limit of 0.04 ns on SRAM address and mask pins is below what any sky130hd cell reaches at the slow corner"
+reason = "the Liberty limit of 0.04 ns on SRAM address pins is below what any sky130hd cell placed beside the pin reaches at the slow corner"
 
 # crossings
 [[crossing]]

@@ -1,0 +1,44 @@
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/place/demura.odb
+source $flow_dir/setup.tcl
+source $flow_dir/report_timing.tcl
+set block [ord::get_db_block]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock trees
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$::env(CTS_TOOL_ARGS)
+report_clock_skew > $::env(STAGE_DIR)/clock_skew_tree.rpt
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+# The ports get buffers of their own, and scan_en and scan_mode a buffer tree. Their case analysis is
+# lifted for that repair, because a constant net shows no slew to the timer while sign-off judges it.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design {*}$::env(REPAIR_TOOL_ARGS)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design {*}$::env(REPAIR_TOOL_ARGS)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+write_timing_report $::env(STAGE_DIR)/timing.rpt
+report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 > $::env(STAGE_DIR)/worst_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/drv.rpt
+
+write_db $::env(STAGE_DIR)/demura.odb
+write_def $::env(STAGE_DIR)/demura.def

@@ -1,0 +1,190 @@
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/route/demura.odb
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+source $flow_dir/report_timing.tcl
+set block [ord::get_db_block]
+set platform_rules $platform_dir/rcx_patterns.rules
+
+# Repair leaves slew misses on clock nets that antenna load cells joined, and behind single hold
+# buffers with a long wire. Each driver is sized up within its family, and where it is the largest
+# already, a clkbuf_8 is put halfway between it and the failing loads.
+proc mend_slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "input"} {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set half_dbu [expr {2.0 * [$block getDbUnitsPerMicron]}]
+  dict for {net_name loads} $nets {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    set bigger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
+      foreach candidate {2 4 8 12 16} {
+        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+          set bigger ${family}_$candidate
+          break
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      replace_cell $driver $bigger
+      continue
+    }
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    set x [expr {$x / $half_dbu}]
+    set y [expr {$y / $half_dbu}]
+    foreach load $loads {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+      set x [expr {$x + $load_x / $half_dbu / [llength $loads]}]
+      set y [expr {$y + $load_y / $half_dbu / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew_net
+  }
+  return [dict size $nets]
+}
+
+# Hold in mode shift is counted by reading its SDC over that of mode func. The hold exceptions between
+# the two clocks are taken back, because the tester runs both from one source in shift.
+proc read_mode {mode} {
+  if {$mode eq "shift"} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+    unset_path_exceptions -hold -from [get_clocks clk_pix] -to [get_clocks clk_map]
+    unset_path_exceptions -hold -from [get_clocks clk_map] -to [get_clocks clk_pix]
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc violation_counts {} {
+  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas]]
+}
+
+# violations left by the route
+read_spef $::env(RUN_DIR)/route/demura.spef
+set before [violation_counts]
+read_mode shift
+set shift_hold_before [sta::endpoint_violation_count min]
+read_mode func
+write_timing_report $::env(STAGE_DIR)/timing_before.rpt
+puts "before ECO: setup [lindex $before 0], hold [lindex $before 1], slew [lindex $before 2],\
+  capacitance [lindex $before 3], antenna [lindex $before 4]"
+
+if {[tcl::mathop::+ {*}$before] > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_design
+  mend_slew_violations
+
+  # Only new and resized cells, and the cells within NEIGHBOUR_DISTANCE of them, may move, so that the
+  # rest of the routing stays as it is. A resized clock buffer found no room between locked neighbours.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * $dbu)}]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lassign [$inst getLocation] x y
+      dict set changed [expr {$x / $reach}],[expr {$y / $reach}] 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name] || \
+        [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $changed [expr {$x / $reach + $dx}],[expr {$y / $reach + $dy}]]} {
+          set near 1
+        }
+      }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+
+  # Rerouted long nets can break the antenna rules again.
+  if {[check_antennas] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+  }
+
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $platform_rules
+  write_spef $::env(STAGE_DIR)/demura.spef
+  read_spef $::env(STAGE_DIR)/demura.spef
+} else {
+  file copy -force $::env(RUN_DIR)/route/demura.spef $::env(STAGE_DIR)/demura.spef
+}
+
+# checks on the patched layout
+set drc_file $::env(STAGE_DIR)/drc.rpt
+drt::check_drc -output_file $drc_file
+set drc_count 0
+if {[file exists $drc_file]} {
+  set drc_count [regexp -all -line {^\s*violation type:} [read [set handle [open $drc_file]]]]
+  close $handle
+}
+set after [violation_counts]
+read_mode shift
+set shift_hold_after [sta::endpoint_violation_count min]
+read_mode func
+
+write_timing_report $::env(STAGE_DIR)/timing.rpt
+report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 > $::env(STAGE_DIR)/worst_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/drv.rpt
+
+set summary [open $::env(STAGE_DIR)/eco.rpt w]
+puts $summary [format "%-20s %8s %8s" violations before after]
+foreach kind {setup hold slew capacitance antenna} old $before new $after {
+  puts $summary [format "%-20s %8d %8d" $kind $old $new]
+}
+puts $summary [format "%-20s %8d %8d" "hold in mode shift" $shift_hold_before $shift_hold_after]
+puts $summary [format "%-20s %8s %8d" "detailed route" - $drc_count]
+close $summary
+
+write_db $::env(STAGE_DIR)/demura.odb
+write_def $::env(STAGE_DIR)/demura.def
+write_verilog $::env(STAGE_DIR)/demura.v

@@ -1,0 +1,100 @@
+set flow_dir [file dirname [info script]]
+set input_db $::env(RUN_DIR)/cts/demura.odb
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+source $flow_dir/report_timing.tcl
+set block [ord::get_db_block]
+set platform_rules $platform_dir/rcx_patterns.rules
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+tee -variable route_log [list global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
+  -allow_congestion -verbose]
+set overflow [total_overflow $route_log]
+puts "global route overflow $overflow"
+
+# repair on global routes
+# The router keeps its guides up to date for the cells that repair adds or moves.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
+detailed_placement
+check_placement
+tee -variable route_log [list global_route -end_incremental -congestion_report_file \
+  $::env(STAGE_DIR)/congestion_repaired.rpt]
+set overflow [total_overflow $route_log $overflow]
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+write_timing_report $::env(STAGE_DIR)/timing_groute.rpt
+write_db $::env(STAGE_DIR)/demura_groute.odb
+
+# Detailed routing starts only on a global route within ROUTE_MAX_OVERFLOW and with the register paths
+# of both clocks nearly met, because it takes most of the stage and a congested or late layout will not
+# converge. The group of the max-delay exceptions is left out of the gate, because it holds the path
+# from scan_in[0], which starts chain 0 on a clk_map flop while the SDC budgets the port on clk_pix.
+set worst_setup [group_worst_slack {clk_pix clk_map} max]
+set worst_hold [group_worst_slack {clk_pix clk_map} min]
+puts [format "global route: overflow %d, setup WNS %.3f ns, hold WNS %.3f ns" $overflow $worst_setup $worst_hold]
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW) || $worst_setup < -$::env(DROUTE_MAX_SETUP_MISS)} {
+  error "global route is not ready for detailed routing"
+}
+
+# detailed route
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+
+# fill
+# The padding beside conb_1 keeps logic cells away; fill cells may abut it, and the check would count them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+global_connect
+check_placement
+
+# checks on the routed layout
+set drc_file $::env(STAGE_DIR)/drc.rpt
+drt::check_drc -output_file $drc_file
+set antenna_count [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+
+# nets with pins on more than one cell or port that carry no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
+extract_parasitics -ext_model_file $platform_rules
+write_spef $::env(STAGE_DIR)/demura.spef
+read_spef $::env(STAGE_DIR)/demura.spef
+write_timing_report $::env(STAGE_DIR)/timing.rpt
+report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 > $::env(STAGE_DIR)/worst_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/drv.rpt
+
+set drc_count 0
+if {[file exists $drc_file]} {
+  set drc_count [regexp -all -line {^\s*violation type:} [read [set handle [open $drc_file]]]]
+  close $handle
+}
+set summary [open $::env(STAGE_DIR)/route.rpt w]
+puts $summary "global route overflow $overflow"
+puts $summary "detailed route violations $drc_count"
+puts $summary "antenna violations $antenna_count"
+puts $summary "unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"
+close $summary
+
+write_db $::env(STAGE_DIR)/demura.odb
+write_def $::env(STAGE_DIR)/demura.def
+write_verilog $::env(STAGE_DIR)/demura.v
