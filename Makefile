@@ -97,3 +97,11 @@ sim-pace:
 	@echo "== LANES=9"
 	@if $(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=9 --seed $(SIM_SEED) > build/pace9.log 2>&1; then \
 		echo "LANES=9 was not refused"; exit 1; else grep -m1 -i "LANES" build/pace9.log; fi
+
+# whole sign-off of revision A from a clean checkout: layout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
+	scripts/run_steps.sh check-scan check-xreset check-utilization check-clocks || status=1; \
+	exit $$status

@@ -1,10 +1,13 @@
 include = "signoff/demura.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/demura/final"
+
 [files]
 synth = "build/demura/synth/demura.v"
-def = "build/demura/final/demura.def"
-gds = "build/demura/final/demura.gds"
+def = "$layout/demura.def"
+gds = "$layout/demura.gds"
 
 [[mode]]
 name = "func"
