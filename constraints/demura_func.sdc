@@ -48,11 +48,11 @@ set_output_delay {*}[at_mean_arrival clk_map] -max 4.5 [get_ports {map_ready map
 set_output_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports {map_ready map_underrun}]
 
 # scan chain ports
-# The chains carry no functional data, but their ports still drive and load the first and last
-# scan registers, so they keep a port budget here. The inputs count from clk_map, because the chain
-# that holds the clk_map registers starts on them, and the crossing bound covers the chains that
-# start on clk_pix registers.
-set_input_delay {*}[at_mean_arrival clk_map] -max 5.0 [get_ports scan_in*]
+# In mode func the top's test controller holds the scan inputs, so their budget of 2.0 ns only covers
+# the driver outside; the wire from the south pins to the first register of each chain takes the rest
+# of the 10 ns crossing bound. The inputs count from clk_map, because the chain that holds the clk_map
+# registers starts on them, and the crossing bound covers the chains that start on clk_pix registers.
+set_input_delay {*}[at_mean_arrival clk_map] -max 2.0 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival clk_pix] -max 5.0 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_pix] -min 0.0 [get_ports scan_out*]

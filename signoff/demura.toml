@@ -32,7 +32,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
@@ -130,3 +130,9 @@ reason = "underrun level, held from an abandoned line or a stream error until a 
 scheme = "qualified"
 from = ["u_receiver.u_fifo.memory"]
 reason = "FIFO words, written before the Gray write pointer moves past them and read only behind its synchronized copy"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last clk_map register of a chain for half a cycle where the chain passes to clk_pix registers, so that shift keeps hold between the two trees"
