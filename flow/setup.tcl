@@ -38,7 +38,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source $platform_dir/setRC.tcl
 
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 leaves its nitride poly cut too close to the next cell on its right, which the kit's DRC deck
+# flags as npc.2 (all 30 faults of the first whole sign-off run sat at an and2_0 made by repair)
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # the floorplan sets the layers once its tracks exist
 if {$input_db ne ""} {
