@@ -60,6 +60,11 @@ Main sizes
 
 **Latency.** Stage 0 is the west input register, whose codes address the LUT macros. Stage 1 holds the nine corrections and the gray-level compares, stage 2 the LUT weight and the bracket, stages 3 to 5 the product, the rounding and the clamped sum, stage 6 a repeater for the crossing to the east edge, and stage 7 the east output register: seven clocks.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6f75a6a. A later change needs a reason from a report, a review or a failing test. The frozen outline of revision A is a die of 2546.56 x 1596.64 um and a core of 2535.52 x 1585.76 um.
+
 Cell count
 ----------
 
