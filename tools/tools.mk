@@ -3,7 +3,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr -exit -no_init
 SIM ?= poppy sim
 EQUIV ?= eqcheck
-PNR_THREADS ?= 8
+PNR_THREADS ?= 6
 SYNTH_THREADS ?= 8
 
 # synthesis: tools/synth.tcl OUT_DIR TOP SDC SOURCES..
