@@ -2,6 +2,8 @@ set flow_dir [file dirname [info script]]
 set input_db $::env(RUN_DIR)/place/demura.odb
 source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
+source $flow_dir/repair.tcl
+free_scan_ports
 set block [ord::get_db_block]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -15,20 +17,16 @@ report_clock_skew > $::env(STAGE_DIR)/clock_skew_tree.rpt
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints $::env(SDC_FILE)
 
 # repair at both corners
-# The ports get buffers of their own, and scan_en and scan_mode a buffer tree. Their case analysis is
-# lifted for that repair, because a constant net shows no slew to the timer while sign-off judges it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "macro outputs buffered [buffer_macro_outputs $::env(MACRO_OUTPUT_DISTANCE)]"
 repair_design {*}$::env(REPAIR_TOOL_ARGS)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "delay cells for hold in mode shift [pad_shift_hold $::env(HOLD_SLACK_MARGIN) -placement]"
 repair_design {*}$::env(REPAIR_TOOL_ARGS)
 detailed_placement
 check_placement
@@ -39,6 +37,9 @@ report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 2 > $::env(STAGE_DIR)/worst_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/drv.rpt
+read_mode shift
+write_timing_report $::env(STAGE_DIR)/timing_shift.rpt
+read_mode func
 
 write_db $::env(STAGE_DIR)/demura.odb
 write_def $::env(STAGE_DIR)/demura.def

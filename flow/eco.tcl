@@ -3,6 +3,8 @@ set input_db $::env(RUN_DIR)/route/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
+source $flow_dir/repair.tcl
+free_scan_ports
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 
@@ -51,19 +53,6 @@ proc mend_slew_violations {} {
       -buffer_name eco_slew -net_name eco_slew_net
   }
   return [dict size $nets]
-}
-
-# Hold in mode shift is counted by reading its SDC over that of mode func. The hold exceptions between
-# the two clocks are taken back, because the tester runs both from one source in shift.
-proc read_mode {mode} {
-  if {$mode eq "shift"} {
-    read_sdc $::env(SHIFT_SDC_FILE)
-    unset_path_exceptions -hold -from [get_clocks clk_pix] -to [get_clocks clk_map]
-    unset_path_exceptions -hold -from [get_clocks clk_map] -to [get_clocks clk_pix]
-  } else {
-    read_sdc $::env(SDC_FILE)
-  }
-  set_propagated_clock [all_clocks]
 }
 
 proc violation_counts {} {

@@ -50,15 +50,19 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.15
+# An SRAM output with a load farther than this (um) gets a buffer beside the pin. Sign-off extracts about
+# 40% more wire capacitance than the flow, which put one 76 um net over the macro's limit.
+export MACRO_OUTPUT_DISTANCE = 50
 
 # global route
 export GROUTE_MAX_OVERFLOW = 0
 
 # detailed route
-# After the tree the global route keeps about 185 tracks of overflow, at most 2 on any gcell edge and
-# all at the mouths of the west macro gaps, which neither clock layers, non-default rules nor cell
-# padding removed. The detailed router is given that much and judged on its own violation count.
-export ROUTE_MAX_OVERFLOW = 200
+# After the tree the global route keeps about 1,000 tracks of overflow, at most 4 on any gcell edge and
+# mostly at the mouths of the west macro gaps. Holding the gaps to a lower density at placement cut the
+# placed overflow from 492 to 118 tracks but lost setup after the tree, so the detailed router is given
+# that overflow and judged on its own violation count.
+export ROUTE_MAX_OVERFLOW = 1200
 export DROUTE_MAX_SETUP_MISS = 0.2
 export DROUTE_TIME_LIMIT = 2400
 
@@ -75,7 +79,7 @@ FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEI
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAIN_COUNT
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN
+  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
 # date moves only then.
@@ -134,14 +138,16 @@ $(RUN_DIR)/groute/demura.odb: $(RUN_DIR)/groute/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; rm -f $@; exit 1; }
 
 $(RUN_DIR)/cts/inputs.sha: $(RUN_DIR)/place/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/place/demura.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/report_timing.tcl,\
+	$(call input_stamp,$(RUN_DIR)/place/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/cts.tcl \
+	  flow/repair.tcl flow/report_timing.tcl,\
 	  $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
 
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl flow/report_timing.tcl,\
+	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/route.tcl \
+	  flow/repair.tcl flow/report_timing.tcl,\
 	  ROUTE_MAX_OVERFLOW DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
@@ -149,7 +155,7 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	@cat $(@D)/route.rpt
 
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/report_timing.tcl,\
+	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl,\
 	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha

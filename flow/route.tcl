@@ -3,6 +3,8 @@ set input_db $::env(RUN_DIR)/cts/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
+source $flow_dir/repair.tcl
+free_scan_ports
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 
@@ -18,10 +20,11 @@ puts "global route overflow $overflow"
 # The router keeps its guides up to date for the cells that repair adds or moves.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$::env(REPAIR_TOOL_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design
+puts "delay cells for hold in mode shift [pad_shift_hold $::env(HOLD_SLACK_MARGIN) -global_routing]"
+repair_design {*}$::env(REPAIR_TOOL_ARGS)
 detailed_placement
 check_placement
 tee -variable route_log [list global_route -end_incremental -congestion_report_file \
@@ -82,6 +85,13 @@ report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 2 > $::env(STAGE_DIR)/worst_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 2 > $::env(STAGE_DIR)/worst_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/drv.rpt
+set slew_count [sta::max_slew_violation_count]
+set capacitance_count [sta::max_capacitance_violation_count]
+read_mode shift
+set shift_hold_count [sta::endpoint_violation_count min]
+write_timing_report $::env(STAGE_DIR)/timing_shift.rpt
+read_mode func
+read_spef $::env(STAGE_DIR)/demura.spef
 
 set drc_count 0
 if {[file exists $drc_file]} {
@@ -92,6 +102,8 @@ set summary [open $::env(STAGE_DIR)/route.rpt w]
 puts $summary "global route overflow $overflow"
 puts $summary "detailed route violations $drc_count"
 puts $summary "antenna violations $antenna_count"
+puts $summary "slew violations $slew_count, capacitance violations $capacitance_count"
+puts $summary "hold endpoints in mode shift $shift_hold_count"
 puts $summary "unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"
 close $summary
 

@@ -76,5 +76,15 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 187
      - 0
      - 782,347
+   * - :doc:`scan_tree_shift_hold`
+     - 3
+     - A
+     - routed, GDS
+     - +0.369 / +1.155
+     - 0
+     - +0.042
+     - 1,003
+     - 0
+     - 799,925
 
-Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes.
+Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.

@@ -1,0 +1,116 @@
+# The timer keeps the logic constants that it first found, so case analysis can be neither lifted nor
+# changed once it has run. The scan ports are therefore freed before the first timing and after every SDC,
+# and the flow times them as switching in every mode. Repair then buffers the scan_en and scan_mode trees
+# and buffer_ports takes the scan outputs, all of which sign-off checks.
+proc free_scan_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+proc read_constraints {file_name} {
+  read_sdc $file_name
+  free_scan_ports
+  set_propagated_clock [all_clocks]
+}
+
+# Mode shift is read over mode func. The exceptions between the two clocks are taken back, because the
+# tester runs both from one source in shift.
+proc read_mode {mode} {
+  if {$mode eq "shift"} {
+    read_constraints $::env(SHIFT_SDC_FILE)
+    unset_path_exceptions -from [get_clocks clk_pix] -to [get_clocks clk_map]
+    unset_path_exceptions -from [get_clocks clk_map] -to [get_clocks clk_pix]
+  } else {
+    read_constraints $::env(SDC_FILE)
+  }
+}
+
+# Hold in mode shift fails only where a clk_map register launches into a clk_pix one, because the
+# clk_pix tree is about 3 ns later at the slow corner. Several of these endpoints also end critical clk_pix
+# paths in mode func. Each failing path therefore gets a delay cell at the input pin nearest its endpoint
+# that has room for it in mode func, in rounds. The cells are kept from later repair, which would size
+# them away for setup.
+proc pad_shift_hold {margin parasitics} {
+  # a dlygate4sd3_1 adds about 1.2 ns at the slow corner
+  set room 1.5
+  set added {}
+  for {set round 0} {$round < 8} {incr round} {
+    read_mode shift
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input"} {
+          set pins [linsert $pins 0 $pin]
+        }
+      }
+      lappend candidates $pins
+    }
+    read_mode func
+    if {[llength $candidates] == 0} {
+      break
+    }
+    set chosen [dict create]
+    foreach pins $candidates {
+      foreach pin $pins {
+        if {[get_property $pin slack_max] > $room} {
+          dict set chosen [get_full_name $pin] 1
+          break
+        }
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    foreach name [dict keys $chosen] {
+      lappend added [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $name] \
+        -buffer_name shift_hold -net_name shift_hold_net]
+    }
+    estimate_parasitics $parasitics
+  }
+  foreach inst $added {
+    set_dont_touch $inst
+  }
+  return [llength $added]
+}
+
+# A far load on an SRAM output can pass the pin's capacitance limit at sign-off while the flow's
+# estimate stays under it. Such outputs get a buffer beside the pin.
+proc buffer_macro_outputs {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$distance * $dbu}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        continue
+      }
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $reach} {
+          set far 1
+        }
+      }
+      if {$far} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+          -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+          -buffer_name macro_out_buffer -net_name macro_out_net
+        incr count
+      }
+    }
+  }
+  return $count
+}
