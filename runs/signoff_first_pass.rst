@@ -63,3 +63,46 @@ Diagnosis and fixes
 - The slew misses sit on the scan-enable tree, which the layout's repair does not see while ``scan_en`` is held by case analysis.
 
 The project's own checks on the same layout: scan shift through all eight chains passed, the four-state reset run passed, utilization read 43.01%, and clock skew of clk_pix at ss read 0.710 ns against the check's 0.625 ns (5% of the period), which failed. The skew check also reported 702 drivers without parasitics in the sign-off SPEF, which it times without wire delay.
+
+Second whole run
+----------------
+
+The layout of commit 49bde97 (scan-enable tree repaired, shift-mode hold padded, distant SRAM outputs buffered, ``and2_0`` excluded, scan_in budget of dfd737e) was signed off as a whole with ``--record``, which wrote ``runs/signoff.csv``. It took 24 minutes.
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 18 pins over; worst clkbuf_5_3__f__00506_/A 0.6547 ns (at most 0.5)
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          (the 30 npc.2 faults are gone)
+   figures: setup_slack_ns=0.47839 hold_slack_ns=0.088659 power_mw=126.83 decode_lane_clocks=6456
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (c86bd25)
+     - Second run (49bde97)
+   * - setup, func, ss
+     - -0.955 ns
+     - +0.478 ns
+   * - hold, func, ff
+     - +0.065 ns
+     - +0.089 ns
+   * - hold, shift, ss / ff
+     - -3.242 / -1.233 ns
+     - +0.459 / +0.089 ns
+   * - slew pins over, ss
+     - 1,517
+     - 18
+   * - DRC
+     - 30
+     - 0
+   * - clock skew, sign-off's figure
+     - 0.710 ns
+     - 0.824 ns
+   * - power
+     - 124.6 mW
+     - 126.8 mW
+
+Every other check passed, the RTL comparison, gate-level simulation, equivalence, LVS and IR drop among them. The remaining slew misses sit in the tree behind one decode-lane clock gate. The project's own checks on this layout: scan shift, four-state reset and utilization (43.01%) passed, and clk_pix skew at ss read 0.828 ns, over the check's 0.625 ns.
