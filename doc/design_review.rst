@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - both outlines routed globally: overflow 98 tracks (A) and 2,656 (B), open
+     - both outlines routed globally before the floorplan was fixed (98 and 2,656 tracks of overflow); revision A then routed in detail with no violation, revision B open
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium
