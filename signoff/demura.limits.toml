@@ -73,3 +73,9 @@ max = 7
 figure = "decode_lane_clocks"
 value = "bench_decode_clocks * bench_decode_lanes"
 max = 6804
+
+# frozen outline: 2546.56 x 1596.64 um at 43% utilization of the free core area
+[[goal]]
+figure = "die_area_um2"
+min = 4065000
+max = 4066000

@@ -73,3 +73,10 @@ max = 7
 figure = "decode_lane_clocks"
 value = "bench_decode_clocks * bench_decode_lanes"
 max = 6804
+
+# revision A's outline less a north strip of one tenth of its free area (1,323,969 um2),
+# and no smaller than 48% utilization of the free core area allows
+[[goal]]
+figure = "die_area_um2"
+min = 3927700
+max = 3933543
