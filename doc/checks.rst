@@ -20,7 +20,7 @@ The sign-off command judges most of the block. Four short checks of the project 
      - the layout keeps the planned utilization of the scan-inserted netlist
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
-     - at each corner the clock pins of every register and macro lie within the skew bound of their clock
+     - at each corner and in modes func and shift, the clock pins of every register and macro lie within the skew and insertion delay bounds of their clock, the two clocks match in shift, and the SPEF annotates every routed net
 
 The SDC sets no slew limit on the clock path, so no check of clock slew is made here.
 
@@ -43,11 +43,26 @@ Variables
      - ``build/signoff/demura/parasitics``
      - holds ``CORNER.spef`` for each corner. When it is empty, parasitics are estimated from placement
    * - ``CLOCK_CORNERS``
-     - ``ss_100C_1v60 ff_n40C_1v95``
+     - ``ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95``
      - Liberty corners of the standard cells
    * - ``CLOCK_SKEW_PCT``
      - 5
-     - skew bound in percent of the clock period
+     - skew bound in percent of the clock's period in mode func
+   * - ``CLOCK_INSERTION_MAX_ss_100C_1v60``
+     - 3.5
+     - latest clock pin arrival allowed at the corner, in ns, for every clock
+   * - ``CLOCK_INSERTION_MAX_tt_025C_1v80``
+     - 2.5
+     - as above
+   * - ``CLOCK_INSERTION_MAX_ff_n40C_1v95``
+     - 1.8
+     - as above
+   * - ``CLOCK_INSERTION_MAX_<clock>_<corner>``
+     - unset
+     - overrides the corner's limit for one clock, for example ``CLOCK_INSERTION_MAX_clk_map_ss_100C_1v60``
+   * - ``CLOCK_SHIFT_MATCH_MAX``
+     - 0.3
+     - allowed difference between the mean insertion delays of clk_pix and clk_map in mode shift, in ns
    * - ``UTILIZATION_TOLERANCE``
      - 0.5
      - allowed distance from ``CORE_UTILIZATION``, in percentage points
@@ -116,9 +131,45 @@ Revision A passes within ``UTILIZATION_TOLERANCE`` of ``CORE_UTILIZATION``. Revi
 Clock skew and insertion delay
 ------------------------------
 
-The script reads the DEF, the cell Liberty of one corner and the typical SRAM Liberty, the functional SDC and the SPEF of that corner, and propagates the clocks. The derates of the SDC are removed, so the figures are the delays of the tree itself. For every clock pin that ``all_registers -clock_pins`` returns (flops, the lockup latch and the SRAM ``clk0`` and ``clk1`` pins) it takes the rising arrival, and for each clock it reports the earliest, mean and latest arrival over registers, macros and both together, with the earliest and latest pin. The skew of a clock is the latest arrival less the earliest over all its sinks. It must not exceed ``CLOCK_SKEW_PCT`` of the period (0.625 ns for clk_pix and 0.5 ns for clk_map) at any corner, and every register clock pin must be reached by a clock. With a SPEF the report also gives the number of drivers without parasitics.
+The script runs one OpenROAD session a corner. It reads the DEF, the cell Liberty of that corner, the typical SRAM Liberty and the SPEF of that corner, then the functional SDC. The clocks are propagated and the derates of the SDC are removed, so the figures are the delays of the tree itself. After the functional figures are taken, both clocks are deleted, which removes their port delays and exceptions as well, and the shift SDC is read. The shift SDC sets every case value and port setting that the functional one sets, so nothing of mode func is left in force. At ss_100C_1v60 the shift figures of this session equalled, to the picosecond, those of a session that read the shift SDC alone. OpenROAD's own modes (``read_sdc -mode`` with ``define_scene``) were tried and not used, because they left the port load of ``set_load`` out of the drive of the clock inputs and put the clk_map pins about 0.17 ns early.
 
-The placed database has no clock tree, so it fails by far (41.1 ns of skew on clk_pix at ss_100C_1v60). A trial tree built on it gave these figures with parasitics estimated from placement:
+For every clock pin that ``all_registers -clock_pins`` returns (flops, the lockup latch and the SRAM ``clk0`` and ``clk1`` pins) the script takes the early and late rising arrival. For each mode and clock it reports the earliest, mean and latest arrival over registers, macros and both together, with the earliest and latest pin. The insertion delay of a clock is its arrival at the clock pins, counted from the clock port. The skew is the latest arrival less the earliest over all its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Where
+   * - insertion delay
+     - latest arrival at most ``CLOCK_INSERTION_MAX`` of the clock and corner
+     - every corner, both modes
+   * - skew
+     - at most ``CLOCK_SKEW_PCT`` of the clock's period in mode func (0.625 ns for clk_pix, 0.5 ns for clk_map)
+     - every corner, both modes
+   * - clock match
+     - mean insertion delay of clk_pix and of clk_map differ by at most ``CLOCK_SHIFT_MATCH_MAX``
+     - every corner, mode shift
+   * - clock reach
+     - every register clock pin has a clock
+     - both modes
+   * - parasitics
+     - the SPEF is read without a message, and every routed net has parasitics
+     - every corner
+
+The skew bound stays at the functional figure in mode shift, because the tree is the same and 5 % of the 50 ns shift period would allow 2.5 ns. In shift both clocks come from one tester source, so the match bound limits the skew between the two domains. Each miss is printed on its own ``FAIL`` line, and the check fails when one corner misses any target. A corner without an insertion limit, or a missing SPEF, also fails.
+
+Parasitics
+~~~~~~~~~~
+
+The earlier script counted the drivers that ``report_parasitic_annotation`` listed and timed them without wire delay. It gave 702 on the layout of the first sign-off run and 553 on ``build/demura/signoff-a2``. On the latter every one of them was traced in the layout, and none is a reading fault. The SPEF has 72,076 ``*D_NET`` sections for the 72,324 nets of the DEF. The 248 nets that it leaves out are unused SRAM read outputs (``dout0`` of each macro), each with one pin and no wire. The other 305 drivers are output pins on no net at all (unused ``COUT`` pins of adders, tie cell outputs and the outputs of the ``antload`` buffers). Escaped generate and bus names, such as ``g_bank\[0\]\.u_port\.address_row\[0\]``, were read without a message.
+
+The script now captures the reader's messages and sorts each unannotated driver by what the layout gives it. An output on no net, and a net with no load and no wire, are counted and accepted. A net with loads but no wire (a driver abutting its load) is counted and named, and is accepted. A routed net without parasitics, a partly annotated driver and any warning or error of the SPEF reader fail the check, with the count and the first five names or messages.
+
+Results
+~~~~~~~
+
+The layout ``build/demura/signoff-a2/demura.def`` with the SPEFs of its sign-off run gave the figures below. Mode shift gave the same figures as mode func at every corner, because ``scan_en`` and ``scan_mode`` do not reach the clock paths. The check fails on clk_pix, as expected for this layout.
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +177,49 @@ The placed database has no clock tree, so it fails by far (41.1 ns of skew on cl
    * - Corner
      - Clock
      - Insertion delay (ns)
+     - Mean (ns)
      - Skew (ns)
+     - Misses
    * - ss_100C_1v60
      - clk_pix
-     - 5.275 to 5.676
-     - 0.402
+     - 5.585 to 6.414
+     - 5.911
+     - 0.828
+     - insertion over 3.5, skew over 0.625
    * - ss_100C_1v60
      - clk_map
-     - 2.448 to 2.541
-     - 0.094
+     - 3.068 to 3.168
+     - 3.125
+     - 0.100
+     -
+   * - tt_025C_1v80
+     - clk_pix
+     - 3.076 to 3.565
+     - 3.286
+     - 0.489
+     - insertion over 2.5
+   * - tt_025C_1v80
+     - clk_map
+     - 1.723 to 1.784
+     - 1.758
+     - 0.061
+     -
    * - ff_n40C_1v95
      - clk_pix
-     - 2.070 to 2.241
-     - 0.171
+     - 2.022 to 2.318
+     - 2.155
+     - 0.296
+     - insertion over 1.8
    * - ff_n40C_1v95
      - clk_map
-     - 0.975 to 1.023
-     - 0.047
+     - 1.145 to 1.180
+     - 1.164
+     - 0.036
+     -
+
+In mode shift the mean insertion delays differ by 2.786 ns at ss_100C_1v60, 1.528 ns at tt_025C_1v80 and 0.990 ns at ff_n40C_1v95, each over the 0.3 ns bound. At every corner the SPEF left 305 drivers on no net and 248 on a net with no load and no wire, and no routed net without parasitics.
+
+The placed database has no clock tree, so it fails by far (41.1 ns of skew on clk_pix at ss_100C_1v60). A trial tree built on it gave 5.275 to 5.676 ns on clk_pix and 2.448 to 2.541 ns on clk_map at ss_100C_1v60, with parasitics estimated from placement and the earlier script.
 
 Faults
 ------
@@ -172,6 +249,83 @@ Each check was run once on an input broken on purpose. None of these inputs is k
      - ``FAIL utilization 39.67 % is outside 42.50 to 43.50 %``
    * - ``check-clocks``
      - trial tree layout with ``u_receiver.u_fifo.memory[15][17]`` moved from (6, 120) um to (2500, 1500) um, far from its clock buffer
-     - ``FAIL clock clk_map skew 1.469 ns over 0.500 ns (5 % of 10.0 ns)`` at ss_100C_1v60, 1.117 ns at ff_n40C_1v95
+     - ``FAIL clock clk_map skew 1.469 ns over 0.500 ns (5 % of 10.0 ns)`` at ss_100C_1v60, 1.117 ns at ff_n40C_1v95, in the report of the earlier script
+   * - ``check-clocks``
+     - ss_100C_1v60 SPEF of ``signoff-a2`` with the ``*D_NET`` section of ``clknet_0_clk_pix`` removed
+     - ``1 on a routed net``, ``no parasitics at clkbuf_0_clk_pix/X`` and ``FAIL routed nets without parasitics: 1``. Without wire delay on that net, the latest clk_pix arrival read 5.984 ns instead of 6.414 ns
+   * - ``check-clocks``
+     - the same SPEF with ``clknet_0_clk_pix`` renamed ``clknet_0_clk_pixx`` in its name map
+     - ``[WARNING STA-1650] ... net clknet_0_clk_pixx not found.`` (first five of 91), ``FAIL messages while reading the SPEF: 91`` and ``FAIL routed nets without parasitics: 1``
+   * - ``check-clocks``
+     - ``CLOCK_INSERTION_MAX_tt_025C_1v80`` left empty
+     - ``FAIL func: clock clk_pix has no insertion delay limit at tt_025C_1v80``, and the same in shift
 
-The SPEF path was tried with a SPEF written from the estimated parasitics of the trial tree, and gave the same figures as the estimate. It has not yet run on the parasitics of a routed layout.
+Pins of revision B
+------------------
+
+Revision B must keep revision A's pins, with the north pins moved down along with the north edge. ``make check-pins`` compares one stage of the two revisions with ``scripts/check_pins.py``. ``PIN_STAGE`` names the stage (``place`` by default, or ``final``), and the layouts read are ``build/demura/PIN_STAGE`` and ``build/demura_revb/PIN_STAGE``. The placement stage writes ``demura_placed.def`` and every later stage ``demura.def``. The target is not part of ``make own-checks``, because revision B has no final layout yet.
+
+Each pin is put on the die edge that its shapes touch in its own DEF. A west, east or south pin of B must equal A's in net, direction, use, placement status, orientation, layers, shapes and position. A north pin is held to the same rule, except that its y must be lower by exactly the strip, which is the die height of A less that of B. The north pins must also keep A's order from west to east. Both revisions must have the same set of pin names, the same die width and the same lower-left die corner. Distances are printed in um from the DEF's ``UNITS``, and every difference is printed on a line of its own.
+
+VDD and VSS have their pins on the met5 straps inside the die. Only their net, direction and use are compared, because the power grid is rebuilt for each outline. Any other pin that touches no edge, or two edges, fails. The check also fails on a DEF that is missing, has no ``UNITS`` or ``DIEAREA``, or has no closed ``PINS`` section, and on a ``PINS`` count that differs from the entries read. An entry with a statement that the script does not read (such as ``POLYGON``, ``VIA`` or an antenna property) also fails.
+
+.. code-block:: text
+
+   strip 51.680 um
+            west    east   south   north  inside
+   A          33      33      22      35       2
+   B          33      33      22      35       2
+   PINS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Result
+   * - floorplan, ``demura.def``
+     - pass, strip 51.680 um
+   * - placement, ``demura_placed.def``
+     - pass, strip 51.680 um (the figures above)
+   * - global route, ``demura.def``
+     - pass, strip 51.680 um
+   * - final, ``demura.def``
+     - fail, ``build/demura_revb/final/demura.def: No such file or directory``
+
+The placed layout of revision B comes from a floorplan with the strip of 51.68 um in :doc:`plan`. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
+
+Netlist of revision B
+---------------------
+
+Revision B must be laid out from revision A's synthesized netlist, unchanged. The floorplan stage of each revision records the netlist it read in ``RUN_DIR/floorplan/netlist.sha256``, as a ``sha256sum`` line (hash and path). ``make check-netlist-source`` runs ``scripts/check_netlist_source.py``, which hashes ``build/demura/synth/demura.v`` and fails unless B's recorded hash equals that hash and equals A's recorded hash. A missing netlist or record fails, and so does a record that is not exactly one ``sha256sum`` line.
+
+The flow does not write these records yet, so the target now fails with ``No such file or directory`` for both. The script was run on records made with ``sha256sum build/demura/synth/demura.v``, and passed.
+
+Faults of the revision checks
+-----------------------------
+
+Each input below was made from the placed layout of revision B or from the records described above. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Printed
+   * - ``check-pins``
+     - west pin ``pixel_in_rgb[5]`` (met3) moved north by one met3 track, 0.68 um
+     - ``FAIL west pin pixel_in_rgb[5]: position (0.400, 519.180) in A, (0.400, 519.860) in B``, ``PINS FAIL, 1 difference``
+   * - ``check-pins``
+     - north pins ``map_data[3]`` and ``map_data[4]`` swapped
+     - ``FAIL north pin map_data[3]: position (1607.010, 1596.395) in A, (1610.690, 1544.715) in B (expected (1607.010, 1544.715))``, the same for ``map_data[4]``, and ``FAIL north pin 4 from the west is map_data[3] in A, map_data[4] in B`` with its pair for pin 5
+   * - ``check-pins``
+     - an ``ANTENNAPINGATEAREA`` statement added to one pin
+     - ``FAIL ...: unparsed PINS entry (unsupported + ANTENNAPINGATEAREA)`` and ``FAIL pin pixel_in_rgb[5] is in A only``
+   * - ``check-pins``
+     - the ``DIEAREA`` line removed, then the ``END PINS`` line
+     - ``FAIL ...: no DIEAREA section``, then ``FAIL ...: PINS has no END PINS``
+   * - ``check-netlist-source``
+     - B's record holding the hash of a copy of the netlist with one space added
+     - ``FAIL B's floorplan read netlist_edited.v (990cf6686f4712b3), not the synthesized netlist (1c03c14e08e44919)`` and ``FAIL B's floorplan read 990cf6686f4712b3, A's read 1c03c14e08e44919``
+   * - ``check-netlist-source``
+     - B's record replaced by a line of text
+     - ``FAIL ...: not a sha256sum line: garbage``

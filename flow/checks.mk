@@ -50,20 +50,47 @@ check-utilization:
 
 UTILIZATION_TOLERANCE ?= 0.5
 
-# clock skew and insertion delay at each corner
+# clock skew and insertion delay at each corner, in modes func and shift
 # An empty SPEF_DIR takes parasitics estimated from placement, for a database without routes.
-CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
-CLOCK_SDC ?= $(FUNC_SDC)
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_NAMES ?= clk_pix clk_map
 CLOCK_SKEW_PCT ?= 5
+CLOCK_SHIFT_MATCH_MAX ?= 0.3
+
+# maximum insertion delay in ns, for every clock at one corner unless CLOCK_INSERTION_MAX_<clock>_<corner> is set
+CLOCK_INSERTION_MAX_ss_100C_1v60 ?= 3.5
+CLOCK_INSERTION_MAX_tt_025C_1v80 ?= 2.5
+CLOCK_INSERTION_MAX_ff_n40C_1v95 ?= 1.8
+
+CLOCK_INSERTION_LIMITS = $(foreach corner,$(CLOCK_CORNERS),$(foreach clock,$(CLOCK_NAMES),\
+  $(corner) $(clock) $(or $(CLOCK_INSERTION_MAX_$(clock)_$(corner)),$(CLOCK_INSERTION_MAX_$(corner)),none)))
 
 check-clocks:
 	@test -f $(DEF) || { echo "$(DEF) is missing"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/clocks
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  spef=$(if $(SPEF_DIR),$(SPEF_DIR)/$$corner.spef); \
-	  DEF=$(DEF) SPEF=$$spef SDC=$(CLOCK_SDC) CORNER=$$corner CLOCK_SKEW_PCT=$(CLOCK_SKEW_PCT) \
-	    REPORT=$(CHECK_DIR)/clocks/$$corner.rpt \
+	  if [ -n "$$spef" ] && [ ! -f "$$spef" ]; then echo "FAIL $$spef is missing"; status=1; continue; fi; \
+	  DEF=$(DEF) SPEF=$$spef FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNER=$$corner \
+	    CLOCK_SKEW_PCT=$(CLOCK_SKEW_PCT) CLOCK_INSERTION_MAX="$(strip $(CLOCK_INSERTION_LIMITS))" \
+	    CLOCK_SHIFT_MATCH_MAX=$(CLOCK_SHIFT_MATCH_MAX) REPORT=$(CHECK_DIR)/clocks/$$corner.rpt \
 	    $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_clocks.tcl \
 	    > $(CHECK_DIR)/clocks/$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/clocks/$$corner.rpt 2>/dev/null || tail -5 $(CHECK_DIR)/clocks/$$corner.log; \
 	done; exit $$status
+
+# revision B against revision A
+# The placement stage writes its layout as demura_placed.def, the later stages as demura.def.
+.PHONY: check-pins check-netlist-source
+
+PIN_STAGE ?= place
+REVB_BUILD ?= build/$(TOP)_revb
+PIN_DEF = $(PIN_STAGE)/$(TOP)$(if $(filter place,$(PIN_STAGE)),_placed).def
+
+check-pins:
+	python3 scripts/check_pins.py $(BUILD)/$(PIN_DEF) $(REVB_BUILD)/$(PIN_DEF)
+
+NETLIST_RECORD = floorplan/netlist.sha256
+
+check-netlist-source:
+	python3 scripts/check_netlist_source.py $(SYNTH_NETLIST) $(BUILD)/$(NETLIST_RECORD) $(REVB_BUILD)/$(NETLIST_RECORD)
