@@ -112,13 +112,17 @@ The workload run prints each figure on a line of its own.
      - the longest time from input capture to output, in clk_pix clocks
      - 7
    * - ``decode_clocks``
-     - the longest time from the acceptance of a line packet's first payload word to that of its last, in clk_pix clocks, over line packets 2 onwards
-     - 807
+     - the longest time from the acceptance of a line packet's first payload word at the map port to the write of the line's last word into a bank macro, in clk_pix clocks, over line packets 2 onwards
+     - 849
    * - ``decode_lanes``
      - ``LANES`` of ``demura_pkg``
      - 8
 
-Lines 0 and 1 are left out of ``decode_clocks`` because they follow the LUT packets in the FIFO, where each word takes four clocks to apply.
+``decode_clocks`` counts the rising edges of clk_pix after the clk_map edge that accepts the word behind the line header, up to and including the edge at which a bank macro registers the 1,620th write of the line into its half of the line buffer. Lines 0 and 1 are left out because they follow the LUT packets in the FIFO, where each word takes four clocks to apply. The figure includes the crossing of the stream FIFO, the fill of the decode lanes and the hold register of the bank port. In the workload run of this testbench on the RTL of ``fa1a27f`` it is 849 in Verilator 5.046, in the team's simulator and in the bench check of the sign-off tool (``bench_decode_clocks``), and the claim of the half follows the first payload word by 7 of those clocks. The port-to-port measure of the earlier testbench gave 807.
+
+The writes are reported by the bank macro model (``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``), which queues each write it performs in ``sram_monitor_pkg`` (``tb/models/sram_monitor_pkg.sv``) with its own instance name (``%m``) and row. The package must be compiled ahead of the models and the testbench. The model writes on the falling edge after the rising edge that registered the write, and the testbench empties the queue just before the next rising edge. It takes the bank from the ``g_bank[b]`` part of the instance name and the half from the linear index ``7 * row + b``. The testbench names nothing inside ``dut``, so it builds on the RTL and on a netlist with the same model. The gate-level check of the sign-off tool ran all eleven runs on the synthesized netlist and on the routed netlist of the layout whose DEF has SHA-256 ``00466efb``, from four starts each, and every one passed with ``decode_clocks`` 849 in the workload. A Verilator build of the synthesized netlist with the kit's own cell models (``-DFUNCTIONAL -DUNIT_DELAY=``) also compiled, but ``basic`` then failed from each of three random starts, with output pixels one clock early from the first line on. The cause was not traced, and the zero-delay clock gate cells of those models are the likely one.
+
+The run fails when no line is measured, when a measured line never reaches 1,620 writes, or when a write comes from a macro whose name has no bank. A copy of the RTL that drops one write of bank 0 at row 300 in frame 2 of the workload failed in both simulators with ``a measured line was not written in full to the line buffer``, beside a pixel error in frame 2 line 5. A copy whose bank generate block was renamed ``g_store`` failed ``basic`` with ``write from a macro outside the line buffer: demura_tb.dut.g_store[0].u_port.u_ram.u_macro``. A failing run prints ``BENCH FAIL`` and then stops on ``$fatal`` with the error count, so both simulators exit with code 1 on it (``2 errors in workload`` in this case).
 
 Plusargs
 --------
@@ -164,7 +168,7 @@ The bench is built with the kit cell models and the SRAM models in ``tb/models``
    verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module demura_tb \
      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-     tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
+     tb/models/sram_monitor_pkg.sv tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
    obj_dir/Vdemura_tb +test=workload +period_ns=12.5
 
 The same file list runs in the team's simulator (see ``tools/``). All eleven runs take about 8 seconds together in Verilator.
@@ -193,7 +197,7 @@ Three more survivors differ only from an unknown start, in a case that the speci
 Decode pace by lane count
 -------------------------
 
-``make sim-pace`` runs the decoder's unit testbench (``tb/unit/demura_decoder_tb.sv``) at each lane count, with a line of 810 blocks averaging about 27.5 bits, and measures the clocks from the claim of the half to the last word written. That figure includes the fill, which the port measure of the workload leaves out. Nine lanes are refused at elaboration.
+``make sim-pace`` runs the decoder's unit testbench (``tb/unit/demura_decoder_tb.sv``) at each lane count, with a line of 810 blocks averaging about 27.5 bits, and measures the clocks from the claim of the half to the last word written. That figure includes the fill, as ``decode_clocks`` of the workload does, but it starts at the claim rather than at the map port and ends on the decoder's write bus rather than at the bank macro. Nine lanes are refused at elaboration.
 
 .. list-table::
    :header-rows: 1

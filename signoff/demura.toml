@@ -57,7 +57,7 @@ output_ns = [0.0, 4.5]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tb/models/sram_monitor_pkg.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"

@@ -1,6 +1,7 @@
 module demura_tb;
 
   import demura_pkg::*;
+  import sram_monitor_pkg::*;
 
   localparam int LINE_CLOCKS = 1185;
   localparam int PIXELS = 720;
@@ -154,6 +155,14 @@ module demura_tb;
   int early_shift [LINE_SLOTS];
   int decode_clocks;
 
+  // decode pace, per half of the line buffer
+  int pix_rises;
+  int half_first_rise [2];
+  int half_writes [2];
+  int half_done_rise [2];
+  bit half_measured [2];
+  int bank_of_macro [string];
+
   // underrun model
   real fault_time;
   real take_time;
@@ -247,8 +256,10 @@ module demura_tb;
     forever begin
       #(pix_period / 2.0 - SAMPLE_AHEAD);
       capture_pixel();
+      count_writes();
       #(SAMPLE_AHEAD);
       clk_pix = 1'b1;
+      pix_rises++;
       #(pix_period / 2.0 - SAMPLE_AHEAD);
       check_pixel();
       #(SAMPLE_AHEAD);
@@ -296,6 +307,45 @@ module demura_tb;
     cap_index[e] = drive_index;
     cap_frame[e] = drive_frame_id;
     if (cap_valid[e]) capture_edges.push_back(pix_edge);
+  endtask
+
+  // bank number from the instance name of a line buffer macro
+  function automatic int bank_number(input string macro);
+    string key = "g_bank[";
+    for (int n = 0; n + key.len() < macro.len(); n++) begin
+      if (macro.substr(n, n + key.len() - 1) == key) return macro.substr(n + key.len(), macro.len() - 1).atoi();
+    end
+    return -1;
+  endfunction
+
+  // The bank models queue their writes at the falling edge of clk_pix, so every write
+  // queued here was taken by its macro at the last rising edge.
+  task automatic count_writes();
+    sram_write_t entry;
+    int b;
+    int i;
+    int h;
+    while (writes.size() > 0) begin
+      entry = writes.pop_front();
+      if (!bank_of_macro.exists(entry.macro)) bank_of_macro[entry.macro] = bank_number(entry.macro);
+      b = bank_of_macro[entry.macro];
+      if (b < 0 || b >= BANKS) begin
+        fail({"write from a macro outside the line buffer: ", entry.macro});
+        continue;
+      end
+      i = BANKS * entry.row + b;
+      h = (i >= WORDS_PER_HALF) ? 1 : 0;
+      half_writes[h]++;
+      if (half_writes[h] == WORDS_PER_HALF) begin
+        half_done_rise[h] = pix_rises;
+        if (half_measured[h]) note_decode(h);
+      end
+    end
+  endtask
+
+  task automatic note_decode(input int h);
+    half_measured[h] = 1'b0;
+    if (half_done_rise[h] - half_first_rise[h] > decode_clocks) decode_clocks = half_done_rise[h] - half_first_rise[h];
   endtask
 
   task automatic flush_pixels();
@@ -610,7 +660,6 @@ module demura_tb;
     bit cut;
     int next_packet;
     bit header_clean;
-    real first_time;
     send_serial++;
     map_cut = 1'b0;
     stop = -1;
@@ -678,14 +727,20 @@ module demura_tb;
           end_cut();
           return;
         end
-        if (i == header + 1) first_time = $realtime;
+        // Restart the count of this half at the first payload word. Lines that are measured come
+        // under sustained pacing, so the line before in this half has written its last word by now.
+        if (i == header + 1) begin
+          half_first_rise[k % 2] = pix_rises;
+          half_writes[k % 2] = 0;
+          half_done_rise[k % 2] = 0;
+          half_measured[k % 2] = 1'b0;
+        end
         if (i == last && b >= 0) begin
           line_done_edge[id] = pix_edge + 1;
           if (mode == SUSTAINED && k >= 2 && slow_gap[id] == 0 && hold_delta[id] == NO_HOLD && early_shift[id] == NO_HOLD
               && patch_count == 0) begin
-            if (int'(($realtime - first_time) / pix_period + 0.999) > decode_clocks) begin
-              decode_clocks = int'(($realtime - first_time) / pix_period + 0.999);
-            end
+            half_measured[k % 2] = 1'b1;
+            if (half_done_rise[k % 2] != 0) note_decode(k % 2);
           end
         end
       end
@@ -741,9 +796,13 @@ module demura_tb;
     if (run_done) return;
     run_done = 1'b1;
     if (verbose) $display("%0d lines abandoned, %0d free lines corrected, %0d uncorrected", abandoned_lines, either_corrected, either_passed);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors in %s", errors, test_name);
+    end
   endtask
 
   // runs
@@ -768,6 +827,8 @@ module demura_tb;
   task automatic run_workload();
     run_clean("workload", 1'b0);
     if (rate_total == 0) fail("no corrected frame was checked");
+    if (decode_clocks == 0) fail("no line was measured for decode_clocks");
+    if (half_measured[0] || half_measured[1]) fail("a measured line was not written in full to the line buffer");
     $display("FIGURE pixel_rate_pct %0d", rate_total == 0 ? 0 : int'(rate_corrected * 100 / rate_total));
     $display("FIGURE pixel_latency %0d", max_latency);
     $display("FIGURE decode_clocks %0d", decode_clocks);
@@ -1139,6 +1200,13 @@ module demura_tb;
     accepted_serial = -1;
     patch_count = 0;
     decode_clocks = 0;
+    pix_rises = 0;
+    for (int h = 0; h < 2; h++) begin
+      half_first_rise[h] = 0;
+      half_writes[h] = 0;
+      half_done_rise[h] = 0;
+      half_measured[h] = 1'b0;
+    end
     fault_time = 0.0;
     take_time = -1.0;
     header_pending = 1'b0;

@@ -1,5 +1,7 @@
 // simulation model of the kit macro without its access messages; inputs are
-// registered on the rising edge, and writes and read data follow the falling edge
+// registered on the rising edge, and writes and read data follow the falling edge.
+// Each write is also queued in sram_monitor_pkg with the instance name and row, so a
+// testbench can follow the writes on RTL and on a netlist alike.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  wire        clk0,
   input  wire        csb0,
@@ -43,6 +45,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         if (wmask0_reg[byte_index])
           mem[addr0_reg][byte_index*8 +: 8] <= din0_reg[byte_index*8 +: 8];
       end
+      sram_monitor_pkg::note_write($sformatf("%m"), addr0_reg);
     end
     if (!csb0_reg && web0_reg)
       dout0 <= mem[addr0_reg];
