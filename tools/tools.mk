@@ -18,9 +18,16 @@ EQUIV_HINTS = stages
 SIM_FLAGS = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-	$(addprefix -v ,$(wildcard tb/models/*.v))
+	tb/models/sram_monitor_pkg.sv $(addprefix -v ,$(wildcard tb/models/*.v))
 SIM_SEED ?= 1
 
 # simulation threads for the sign-off checks
 SIM_THREADS ?= 4
 SIM_THREAD_FLAGS = --threads $(SIM_THREADS)
+
+# the team's tools on this machine, for CI
+.PHONY: check-tools
+check-tools:
+	@missing=0; for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+	  command -v $$tool >/dev/null || { echo "required tool not found: $$tool"; missing=1; }; \
+	done; exit $$missing
