@@ -87,7 +87,7 @@ The floorplan is derived in ``flow/floorplan.tcl`` from the scan netlist and the
 - the west and east pins sit in the lower part of their edges, clear of revision B's north strip, the north pins sit over the logic column and the south pins under it;
 - signals route on met1 to met4, and met5 carries the top's straps, which join every SRAM ring through a met4-to-met5 macro grid.
 
-Revision B removes a strip along the north edge equal to one tenth of the free area, which raises utilization to about 43 / 0.9 = 47.8% (47.73% measured). It keeps the west, east and south pins in place and moves the north pins down with the edge in the same order.
+Revision B gives up one tenth of revision A's free area as die area. At the die width of 2546.56 um that is 51.99 um of height. The core loses 19 whole rows (51.68 um), which raises utilization to 47.73%, and the north margin gives the remaining 0.315 um, so it shrinks from 5.44 um to 5.125 um. A 20th row would put utilization above 48%. The floorplan stops if the north margin of revision B would fall under ``REVB_NORTH_MARGIN_MIN`` (2.72 um). Revision B keeps the west, east and south pins of revision A where they are, and moves the north pins down with the edge in the same order, layer and x.
 
 .. list-table::
    :header-rows: 1
@@ -97,16 +97,22 @@ Revision B removes a strip along the north edge equal to one tenth of the free a
      - Revision B
    * - die
      - 2546.56 x 1596.64 um
-     - 2546.56 x 1542.24 um
+     - 2546.56 x 1544.65 um
+   * - die area
+     - 4,065,940 um2
+     - 3,933,531 um2
    * - core
      - 2535.52 x 1585.76 um
-     - 2535.52 x 1531.36 um
+     - 2535.52 x 1534.08 um
+   * - north margin
+     - 5.44 um
+     - 5.125 um
    * - macro area, halo area
      - 2,601,589 um2, 95,168 um2
      - same
    * - free area
      - 1,323,969 um2
-     - about 1,193,000 um2
+     - 1,192,933 um2
    * - utilization of the free area
      - 43.01%
      - 47.73%
@@ -117,7 +123,9 @@ Revision B removes a strip along the north edge equal to one tenth of the free a
      - 75.8, 78.5, 97.5, 54.4 um
      - 62.2, 64.9, 73.1, 54.4 um
 
-The north strip of revision B is 51.68 um, one tenth of the free area rounded to whole rows. It is wider than the architecture's 40 um because the scan netlist is larger than its estimate. Every channel of both revisions keeps more than 40 um. Channel heights follow the count of nets on the macro sides that face each channel, with the pixel ports added to channel B, and revision A adds the strip to channels N, A and B, so channel S is the same in both. The buffer macros are turned R0 or MX so that their read data faces a shared channel.
+Every channel of both revisions keeps more than 40 um. Channel heights follow the count of nets on the macro sides that face each channel, with the pixel ports added to channel B, and revision A adds the strip to channels N, A and B, so channel S is the same in both. The buffer macros are turned R0 or MX so that their read data faces a shared channel.
+
+The gaps between neighbouring macros of a row, and the strips between a macro and the west or east core edge, are the only paths across a macro row outside the logic column. Global placement holds them to ``GAP_MAX_DENSITY`` (20%), so that the nets that cross between channels find free tracks there. The limit is lifted before legalization, and the cells that drive the pins inside a gap may stand in it. Its effect on global routing is recorded in ``runs/congestion_macro_gaps.rst``.
 
 The met5 straps stand for the top's straps at 1.6 um width, 27.2 um pitch and 13.6 um offset, set in one place in ``flow/flow.mk``. These values are the block's assumption until the integration notes give the top's, and must be checked against them.
 

@@ -405,6 +405,7 @@ if {$column_width < $::env(COLUMN_MIN_WIDTH)} {
   error "logic column of $column_width um is under $::env(COLUMN_MIN_WIDTH) um"
 }
 set core_height_b [expr {$core_height - $strip}]
+set free_area_a [expr {$core_width * $core_height - $macro_area - [halo_area $halos_a]}]
 set channel_b_bottom [expr {[lindex $bottoms_a 2] + [lindex $row_heights 2]}]
 if {$revision eq "B"} {
   set height $core_height_b
@@ -418,10 +419,19 @@ if {$revision eq "B"} {
 set halo_area [halo_area $halos]
 
 # die and core
+# Revision B gives up REVB_STRIP_SHARE of revision A's free area as die area. Whole rows of the core
+# make up most of that, and the north margin gives the rest, rounded up to the 0.005 um grid.
 set margin_x [expr {12 * $site_width}]
 set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_cut_b [snap_up [expr {$::env(REVB_STRIP_SHARE) * $free_area_a / $die_width}] 0.005]
+set margin_north_b [snap [expr {$margin_y - ($die_cut_b - $strip)}] 0.005]
+if {$margin_north_b < $::env(REVB_NORTH_MARGIN_MIN)} {
+  error "revision B keeps a north margin of $margin_north_b um, under $::env(REVB_NORTH_MARGIN_MIN) um"
+}
+set margin_north [expr {$revision eq "B" ? $margin_north_b : $margin_y}]
 initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] \
+  -die_area [list 0 0 $die_width [expr {$height + $margin_y + $margin_north}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $height}]]
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -486,7 +496,7 @@ foreach box $halo_boxes {
 set column_left [expr {$margin_x + $west_width}]
 set column_right [expr {$margin_x + $core_width - $east_width}]
 set column_middle [expr {($column_left + $column_right) / 2.0}]
-set die_top [expr {$height + 2 * $margin_y}]
+set die_top [expr {$height + $margin_y + $margin_north}]
 set die_right [expr {$core_width + 2 * $margin_x}]
 
 proc pin_row {names side first pitch} {
@@ -553,7 +563,8 @@ puts $report [format "macro area %.0f um2, halo area %.0f um2, free area %.0f um
 puts $report [format "scan netlist cell area %.0f um2, utilization %.2f %%" $cell_area [expr {100.0 * $cell_area / $free}]]
 puts $report [format "west block %.2f um, logic column %.2f um (x %.2f to %.2f), east block %.2f um" \
   $west_width $column_width $column_left $column_right $east_width]
-puts $report [format "revision B strip %.2f um" $strip]
+puts $report [format "revision B strip %.2f um, die cut %.3f um, north margin %.3f um" $strip $die_cut_b $margin_north_b]
+puts $report [format "die area %.0f um2" [expr {$die_right * $die_top}]]
 foreach channel {0 1 2 3} {
   puts $report [format "channel %s: %d nets, %.2f um (A), %.2f um (B)" [lindex $channel_names $channel] \
     [lindex $channel_nets $channel] [lindex $heights_a $channel] [lindex $heights_b $channel]]

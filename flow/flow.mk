@@ -23,6 +23,7 @@ export MACRO_HALO = 10
 export COLUMN_MIN_WIDTH = 200
 export COLUMN_MAX_DENSITY = 0.60
 export REVB_STRIP_SHARE = 0.1
+export REVB_NORTH_MARGIN_MIN = 2.72
 # taps 14 um apart keep every point inside the kit's 15 um from a tap
 export TAP_DISTANCE = 14
 export MIN_ROUTING_LAYER = met1
@@ -39,6 +40,9 @@ export PDN_MET5_OFFSET = 13.6
 
 # placement
 export PLACE_DENSITY = 0.55
+# Global placement holds the gaps beside the west, east and LUT macros to this density, so that the nets
+# that cross a macro row find free tracks there. The limit is lifted before legalization.
+export GAP_MAX_DENSITY = 0.20
 export SCAN_CHAIN_COUNT = 8
 
 # clock tree and repair
@@ -75,9 +79,9 @@ export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_D
 export PNR_THREADS
 
 FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
-  MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE REVB_NORTH_MARGIN_MIN TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
-PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAIN_COUNT
+PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE
 
@@ -113,6 +117,7 @@ $(RUN_DIR)/floorplan/inputs.sha: $(MACRO_VIEWS)/views.done FORCE
 	  flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/floorplan/demura.odb: $(RUN_DIR)/floorplan/inputs.sha
+	sha256sum $(NETLIST) > $(@D)/netlist.sha256
 	STAGE_DIR=$(@D) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; rm -f $@; exit 1; }
 
 # revision B holds its west, east and south pins to revision A's floorplan

@@ -16,12 +16,67 @@ set column_limit [create_blockage -max_density [expr {round(100 * $::env(COLUMN_
   [[odb::dbDoubleProperty_find $block column_left] getValue] [expr {[$core yMin] / double($dbu)}] \
   [[odb::dbDoubleProperty_find $block column_right] getValue] [expr {[$core yMax] / double($dbu)}]]]
 
+# gaps between neighbouring macros, and between a macro and the core edge, outside the column
+# Left free, the placer fills a gap with logic, and the nets that must pass through it between two
+# channels then overflow the router where the gap meets the channel. The limit goes again before
+# legalization, so that the drivers of the pins in the gap may still stand there.
+set column_left [[odb::dbDoubleProperty_find $block column_left] getValue]
+set column_right [[odb::dbDoubleProperty_find $block column_right] getValue]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+proc facing_box {box boxes side} {
+  set best ""
+  foreach other $boxes {
+    if {[lindex $other 1] >= [lindex $box 3] || [lindex $other 3] <= [lindex $box 1]} {
+      continue
+    }
+    if {$side eq "W" && [lindex $other 2] <= [lindex $box 0] && ($best eq "" || [lindex $other 2] > [lindex $best 2])} {
+      set best $other
+    }
+    if {$side eq "E" && [lindex $other 0] >= [lindex $box 2] && ($best eq "" || [lindex $other 0] < [lindex $best 0])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+set gaps {}
+foreach box $macro_boxes {
+  set left [facing_box $box $macro_boxes W]
+  if {$left eq ""} {
+    set left [list [lindex $core_box 0] [lindex $box 1] [lindex $core_box 0] [lindex $box 3]]
+  }
+  lappend gaps [list $left $box]
+  if {[facing_box $box $macro_boxes E] eq ""} {
+    lappend gaps [list $box [list [lindex $core_box 2] [lindex $box 1] [lindex $core_box 2] [lindex $box 3]]]
+  }
+}
+set gap_limits {}
+foreach pair $gaps {
+  lassign $pair left right
+  if {[lindex $left 2] < $column_right && [lindex $right 0] > $column_left} {
+    continue
+  }
+  set gap [list [lindex $left 2] [expr {max([lindex $left 1], [lindex $right 1])}] \
+    [lindex $right 0] [expr {min([lindex $left 3], [lindex $right 3])}]]
+  lappend gap_limits [create_blockage -max_density [expr {round(100 * $::env(GAP_MAX_DENSITY))}] -region $gap]
+  puts "gap limit [format {%.2f %.2f %.2f %.2f} {*}$gap]"
+}
+
 # first placement orders the scan chains
 global_placement -density $::env(PLACE_DENSITY)
 scan_stitch_chains
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
-odb::dbBlockage_destroy $column_limit
+foreach limit [concat $column_limit $gap_limits] {
+  odb::dbBlockage_destroy $limit
+}
 
 estimate_parasitics -placement
 repair_design
