@@ -16,6 +16,7 @@ UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: help synth equiv-synth equiv-place sim-unit FORCE
 
@@ -85,7 +86,8 @@ signoff-early: place
 
 # the README's test command
 ci:
-	scripts/run_steps.sh test-model check-cases sim-unit sim-pace signoff-function synth place equiv-place signoff-early
+	scripts/run_steps.sh test-model check-cases sim-unit sim-pace signoff-function synth place equiv-place signoff-early \
+	  place-revb "check-pins PIN_STAGE=place" check-netlist-source
 
 # decode pace at each lane count the specification accepts; 9 must be refused at elaboration
 .PHONY: sim-pace
@@ -98,10 +100,42 @@ sim-pace:
 	@if $(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=9 --seed $(SIM_SEED) > build/pace9.log 2>&1; then \
 		echo "LANES=9 was not refused"; exit 1; else grep -m1 -i "LANES" build/pace9.log; fi
 
-# whole sign-off of revision A from a clean checkout: layout to GDS, the sign-off command, then the project's own checks
+# layouts of both revisions
+# Revision B takes its west, east and south pins from revision A's floorplan, so that comes first, and
+# the two layouts then run side by side.
+REVB := $(TOP)_revb
+REVB_BUILD := build/$(REVB)
+REVB_SIGNOFF_CONFIG := signoff/$(REVB).toml
+
+.PHONY: layouts layout-A layout-B place-revb
+layouts:
+	$(MAKE) --no-print-directory floorplan REVISION=A
+	$(MAKE) --no-print-directory -j2 layout-A layout-B
+
+layout-A layout-B: layout-%:
+	$(MAKE) --no-print-directory final REVISION=$*
+
+place-revb: place
+	$(MAKE) --no-print-directory place REVISION=B
+
+# own checks of revision B
+REVB_CHECKS = CHECK_DIR=$(REVB_BUILD)/checks REVISION=B SPEF_DIR=build/signoff/$(REVB)/parasitics
+.PHONY: own-checks-revb
+own-checks-revb:
+	@scripts/run_steps.sh "check-scan $(REVB_CHECKS)" "check-xreset $(REVB_CHECKS)" \
+	  "check-utilization $(REVB_CHECKS)" "check-clocks $(REVB_CHECKS)"
+
+# whole sign-off of both revisions from a clean checkout: layouts to GDS, the sign-off command at each
+# level, then the project's own checks
 .PHONY: signoff
-signoff: final
+signoff: layouts
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVB) || status=1; \
+	echo "=== own checks, revision A"; \
 	scripts/run_steps.sh check-scan check-xreset check-utilization check-clocks || status=1; \
+	echo "=== own checks, revision B"; \
+	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	echo "=== revision B against revision A"; \
+	scripts/run_steps.sh "check-pins PIN_STAGE=place" "check-pins PIN_STAGE=final" check-netlist-source || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ failures=""
 for target in "$@"; do
   echo "=== $target"
   start=$(date +%s)
-  if make --no-print-directory "$target"; then
+  if make --no-print-directory $target; then
     passed=$((passed + 1))
     echo "=== $target passed in $(( $(date +%s) - start )) s"
   else
