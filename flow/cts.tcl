@@ -13,11 +13,27 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_TOOL_ARGS)
+set_propagated_clock [all_clocks]
+
+# The tree builder leaves a few long branch nets behind the clock gates, which reached 0.66 ns of slew
+# at sign-off on the layout of 49bde97, so every clock wire longer than CLOCK_MAX_WIRE gets buffers.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+
+# clk_map follows clk_pix
+source $flow_dir/clock_tree.tcl
+puts "clock match cells [match_clock_latency clk_map clk_pix $::env(CLOCK_MATCH_CELL) $::env(CLOCK_MATCH_LIMIT)]"
+detailed_placement
+puts "clock match cells kept [mark_clock_cells]"
 report_clock_skew > $::env(STAGE_DIR)/clock_skew_tree.rpt
 
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+
+# reset branches to the clock gate enables
+estimate_parasitics -placement
+puts "clock gate enable taps [tap_gate_enables sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_8]"
 
 # repair at both corners
 estimate_parasitics -placement

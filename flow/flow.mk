@@ -50,6 +50,11 @@ export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_TOOL_ARGS ?=
 export REPAIR_TOOL_ARGS ?=
+# longest clock wire without a buffer (um)
+export CLOCK_MAX_WIRE = 600
+# clk_map is delayed at its root until its mean arrival is within CLOCK_MATCH_LIMIT (ns) of clk_pix's
+export CLOCK_MATCH_CELL = sky130_fd_sc_hd__clkbuf_4
+export CLOCK_MATCH_LIMIT = 0.15
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
@@ -82,7 +87,7 @@ FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEI
   MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE REVB_NORTH_MARGIN_MIN TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
-CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MAX_WIRE CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
@@ -143,7 +148,7 @@ $(RUN_DIR)/groute/demura.odb: $(RUN_DIR)/groute/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; rm -f $@; exit 1; }
 
 $(RUN_DIR)/cts/inputs.sha: $(RUN_DIR)/place/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/place/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/cts.tcl \
+	$(call input_stamp,$(RUN_DIR)/place/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl \
 	  flow/repair.tcl flow/report_timing.tcl,\
 	  $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 

@@ -114,3 +114,66 @@ proc buffer_macro_outputs {distance} {
   }
   return $count
 }
+
+# The clock gate enables take the reset, so that the lanes are clocked while in reset, and repair hangs
+# that input at the far end of the reset net's buffer chains, about 20 stages from the synchronizer.
+# With global-route wires that path missed setup by up to 1.5 ns at the gates. Each enable's reset
+# input is moved to a branch of its own from the reset driver, which repair then buffers as a short net.
+proc tap_gate_enables {buffer_master inverter_master} {
+  set block [ord::get_db_block]
+  set taps 0
+  foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate_pin [get_pins "[$inst getName]/GATE"]
+    set paths [find_timing_paths -to $gate_pin -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set root_net ""
+    set inversions 0
+    set target ""
+    foreach point [lrange [get_property [lindex $paths 0] points] 1 end] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set chain [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
+      if {[get_property $pin direction] eq "output"} {
+        if {$root_net eq "" && !$chain && ![get_property $cell is_sequential]} {
+          set root_net [get_nets -of_objects $pin]
+        } elseif {$root_net ne "" && [get_property $lib_cell is_inverter]} {
+          incr inversions
+        }
+      } elseif {$root_net ne "" && !$chain} {
+        set target $pin
+        break
+      }
+    }
+    if {$target eq "" || [get_nets -of_objects $target] eq $root_net} {
+      continue
+    }
+    set master [expr {$inversions % 2 ? $inverter_master : $buffer_master}]
+    set root_driver [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_pins -of_objects $root_net -filter "direction==output"] 0]]]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] "gate_enable_tap$taps"]
+    set net [odb::dbNet_create $block "gate_enable_tap${taps}_net"]
+    set target_iterm [sta::sta_to_db_pin $target]
+    $target_iterm disconnect
+    $target_iterm connect $net
+    foreach mterm [[$tap getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$tap findITerm [$mterm getName]] connect [sta::sta_to_db_net $root_net]
+      } else {
+        [$tap findITerm [$mterm getName]] connect $net
+      }
+    }
+    $tap setLocation {*}[$root_driver getLocation]
+    $tap setPlacementStatus PLACED
+    incr taps
+  }
+  global_connect
+  return $taps
+}
