@@ -49,11 +49,12 @@ set_output_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports {map_ready map
 
 # scan chain ports
 # In mode func the top's test controller holds the scan inputs, so their budget of 2.0 ns only covers
-# the driver outside; the wire from the south pins to the first register of each chain takes the rest
-# of the 10 ns crossing bound. The inputs count from clk_map, because the chain that holds the clk_map
-# registers starts on them, and the crossing bound covers the chains that start on clk_pix registers.
-set_input_delay {*}[at_mean_arrival clk_map] -max 2.0 [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports scan_in*]
+# the driver outside. Chain 0 starts on the clk_map registers, since the chains take them first, and
+# the other chains start on clk_pix registers, so each input counts from the clock of its first register.
+set_input_delay {*}[at_mean_arrival clk_map] -max 2.0 [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival clk_map] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival clk_pix] -max 2.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}[at_mean_arrival clk_pix] -max 5.0 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_pix] -min 0.0 [get_ports scan_out*]
 
