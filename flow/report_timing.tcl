@@ -1,4 +1,21 @@
 # total overflow from the last congestion table that the global router printed
+# overflow from the router's congestion report: the sum of what each listed gcell edge is over
+# An incremental route prints no table, so its report is the only account of what it left.
+proc report_overflow {file_name} {
+  if {![file exists $file_name]} {
+    error "no congestion report $file_name"
+  }
+  set channel [open $file_name]
+  set overflow 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $channel
+  return $overflow
+}
+
 proc total_overflow {route_log {previous -1}} {
   set overflow $previous
   foreach line [split $route_log "\n"] {
