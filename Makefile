@@ -108,9 +108,9 @@ REVB_BUILD := build/$(REVB)
 REVB_SIGNOFF_CONFIG := signoff/$(REVB).toml
 
 .PHONY: layouts layout-A layout-B place-revb
-layouts:
+layouts: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory floorplan REVISION=A
-	$(MAKE) --no-print-directory -j2 layout-A layout-B
+	$(MAKE) --no-print-directory -k -j2 layout-A layout-B
 
 layout-A layout-B: layout-%:
 	$(MAKE) --no-print-directory final REVISION=$*
@@ -127,9 +127,11 @@ own-checks-revb:
 
 # whole sign-off of both revisions from a clean checkout: layouts to GDS, the sign-off command at each
 # level, then the project's own checks
+# A revision whose layout fails is still taken through sign-off, which then fails on its missing files.
 .PHONY: signoff
-signoff: layouts
+signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVB) || status=1; \
 	echo "=== own checks, revision A"; \
