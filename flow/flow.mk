@@ -67,10 +67,9 @@ export MACRO_OUTPUT_DISTANCE = 50
 export GROUTE_MAX_OVERFLOW = 0
 
 # detailed route
-# After the tree the global route keeps about 1,000 tracks of overflow, at most 4 on any gcell edge and
-# mostly at the mouths of the west macro gaps. Holding the gaps to a lower density at placement cut the
-# placed overflow from 492 to 118 tracks but lost setup after the tree, so the detailed router is given
-# that overflow and judged on its own violation count.
+# Revision A's route stage finds 539 tracks of overflow at its first global route and 842 after its
+# repair (run F1 of runs/clock_structure.rst), a few tracks on any gcell edge. Detailed routing clears
+# that to 0 violations, so it starts at up to ROUTE_MAX_OVERFLOW and is judged by its own count.
 export ROUTE_MAX_OVERFLOW = 1200
 export DROUTE_MAX_SETUP_MISS = 0.2
 export DROUTE_TIME_LIMIT = 2400
