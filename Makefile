@@ -109,17 +109,21 @@ REVB_SIGNOFF_CONFIG := signoff/$(REVB).toml
 
 .PHONY: layouts layout-A layout-B place-revb
 layouts: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory floorplan REVISION=A
+	$(MAKE) --no-print-directory floorplan $(REVISION_DIRS_A)
 	$(MAKE) --no-print-directory -k -j2 layout-A layout-B
 
+# flow.mk exports the run folder, so every call names its revision's folders
+REVISION_DIRS_A = REVISION=A RUN_DIR=$(BUILD) MACRO_VIEWS=$(BUILD)/macros
+REVISION_DIRS_B = REVISION=B RUN_DIR=$(REVB_BUILD) MACRO_VIEWS=$(REVB_BUILD)/macros
+
 layout-A layout-B: layout-%:
-	$(MAKE) --no-print-directory final REVISION=$*
+	$(MAKE) --no-print-directory final $(REVISION_DIRS_$*)
 
 place-revb: place
-	$(MAKE) --no-print-directory place REVISION=B
+	$(MAKE) --no-print-directory place $(REVISION_DIRS_B)
 
 # own checks of revision B
-REVB_CHECKS = CHECK_DIR=$(REVB_BUILD)/checks REVISION=B SPEF_DIR=build/signoff/$(REVB)/parasitics
+REVB_CHECKS = CHECK_DIR=$(REVB_BUILD)/checks $(REVISION_DIRS_B) SPEF_DIR=build/signoff/$(REVB)/parasitics
 .PHONY: own-checks-revb
 own-checks-revb:
 	@scripts/run_steps.sh "check-scan $(REVB_CHECKS)" "check-xreset $(REVB_CHECKS)" \

@@ -79,10 +79,11 @@ if {[tcl::mathop::+ {*}$before] > 0} {
   remove_fillers
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
-  repair_design
+  # Only the failing ends are mended. Repair of the whole design on a routed layout resized thousands of
+  # cells, and the incremental route that followed stopped on congestion (GRT-0232).
+  if {[lindex $before 1] > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  }
   mend_slew_violations
 
   # Only new and resized cells, and the cells within NEIGHBOUR_DISTANCE of them, may move, so that the
@@ -122,6 +123,9 @@ if {[tcl::mathop::+ {*}$before] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # The padding beside conb_1 guides legalization of the new cells only. Locked neighbours of the
+  # routed layout may stand closer, as fill cells did before they were removed.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement
   global_route -end_incremental
 

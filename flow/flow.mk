@@ -172,9 +172,9 @@ $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	@cat $(@D)/eco.rpt
 
 # final layout
-# FINAL_STAGE names the routed stage whose layout becomes the final one. It is route while the ECO
-# adds more slew misses than it cures (runs/clock_tree_route_eco.rst).
-FINAL_STAGE ?= route
+# FINAL_STAGE names the routed stage whose layout becomes the final one. The ECO now mends only the
+# failing ends, and took revision A's 27 slew misses after routing to 0 (run F1).
+FINAL_STAGE ?= eco
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(SRAM_MASTERS)))
