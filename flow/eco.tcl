@@ -9,13 +9,13 @@ set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 
 # Repair leaves slew misses on clock nets that antenna load cells joined, and behind single hold
-# buffers with a long wire. Each driver is sized up within its family, and where it is the largest
+# buffers with a long wire. Ports (no instance in the name) are the top's to drive. Each driver is sized up within its family, and where it is the largest
 # already, a clkbuf_8 is put halfway between it and the failing loads.
 proc mend_slew_violations {} {
   with_output_to_variable text {report_check_types -max_slew -violators}
   set nets [dict create]
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
       set pin [get_pins $name]
       if {[get_property $pin direction] eq "input"} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
@@ -26,7 +26,11 @@ proc mend_slew_violations {} {
   set block [ord::get_db_block]
   set half_dbu [expr {2.0 * [$block getDbUnitsPerMicron]}]
   dict for {net_name loads} $nets {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+    set driver_pins [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver_pins] == 0} {
+      continue
+    }
+    set driver [get_cells -of_objects $driver_pins]
     set master [get_property $driver ref_name]
     set bigger ""
     if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
@@ -61,7 +65,11 @@ proc violation_counts {} {
 }
 
 # violations left by the route
+# The ECO mends slew against ECO_SLEW_LIMIT. Sign-off extracts more wire capacitance than the flow and
+# found 8 pins between 0.50 and 0.525 ns where the flow saw none, but a limit of 0.44 ns changed 254
+# ends, and detailed routing of the patch then left shorts (run F1 of runs/clock_structure.rst).
 read_spef $::env(RUN_DIR)/route/demura.spef
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set before [violation_counts]
 read_mode shift
 set shift_hold_before [sta::endpoint_violation_count min]
@@ -84,6 +92,7 @@ if {[tcl::mathop::+ {*}$before] > 0} {
   if {[lindex $before 1] > 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
   }
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   mend_slew_violations
 
   # Only new and resized cells, and the cells within NEIGHBOUR_DISTANCE of them, may move, so that the

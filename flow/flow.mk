@@ -78,6 +78,7 @@ export DROUTE_TIME_LIMIT = 2400
 # Hold is padded to a smaller margin than before routing, because each buffer added here reroutes its nets.
 export ECO_HOLD_SLACK_MARGIN = 0.05
 export ECO_NEIGHBOUR_DISTANCE = 10
+export ECO_SLEW_LIMIT = 0.5
 
 export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
 export PNR_THREADS
@@ -165,7 +166,7 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl,\
-	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
