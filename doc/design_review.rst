@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - both outlines routed globally before the floorplan was fixed (98 and 2,656 tracks of overflow); revision A then routed in detail with no violation, revision B open
+     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B open: 778 tracks after placement and over 1,700 after the tree, and its route stage refuses detailed routing
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium
@@ -72,7 +72,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The 810 clocks are lane occupancy; the fill lies inside the line time, and the locked goal allows 5%.
      - Workload figures ``decode_clocks`` and ``decode_lanes``.
-     - passes: see DR-9; the unit bench measured 833 to 837 clocks from claim to last write
+     - passes: see DR-9; the unit bench measured 833 to 837 clocks from claim to last write, and the block testbench 849 from the first payload word to the last write (849 x 8 = 6,792, within 6,804)
    * - DR-11
      - With one packing register per lane, two words for one bank in one clock stalled lanes 104 times a line.
      - medium
@@ -114,10 +114,22 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - Both outlines are globally routed with the first netlist before the floorplan is fixed.
      - Global route of both outlines.
-     - done: channels of at least 54 um in both outlines; revision B overflow open
+     - channels of at least 54 um in both outlines; revision B cut to its die-area goal (51.995 um); revision B's overflow after the tree open (fences and cut shares tried, met5 signal routing needs the top's agreement)
    * - R-6
      - Two write buses carry two words per clock, but nine lanes make 2.25.
      - medium
      - ``LANES`` limited to 6 to 8, which the requirements accept.
      - Elaboration check in the RTL; decode pace simulation at each ``LANES``.
      - passes: make sim-pace gives 6,612, 6,643 and 6,680 clocks times lanes at 6, 7 and 8 lanes, and refuses 9
+   * - R-7
+     - One call of the tree builder gives clk_pix 6.1 ns of insertion at ss, 0.83 ns of skew, 18 slow clock pins behind one gate, and a 2.8 ns offset between the trees in mode shift.
+     - high
+     - A designed structure: clock wires buffered, clk_map matched to clk_pix, the gate enables on their own reset branches; gate copies at their registers tried.
+     - Own clock check of insertion delay and skew per clock, corner and mode; sign-off clocks and electrical.
+     - partly: mode shift needs 20 hold cells instead of 349; insertion delay still about 6.5 ns at ss against 3.5, and sign-off's clocks group fails on one port register and 16 clock pins at tt (``runs/clock_structure.rst``)
+   * - R-8
+     - The own skew check timed 702 drivers without parasitics.
+     - medium
+     - The check names what the SPEF leaves out and fails on a routed net without parasitics.
+     - The check on a SPEF with one clock net removed.
+     - done: the drivers were pins on no net and nets without wire; the check failed on the broken SPEF (``doc/checks.rst``)

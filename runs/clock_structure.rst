@@ -91,3 +91,47 @@ Every structure that copied the gates, and the builder's own tree on this placem
 - The copies and their buffers add 300 to 1,000 cells that legalization pushes into full rows, and the top-level clock nets of the builder become 0.3 to 0.4 pF once routed, with 1.0 ns stages. In the runs with leaf buffers, repair's first round on global routes was taken back (``RSZ-9930 ... timed in full, it ended worse than it began``).
 
 The reset net wants a tree of its own rather than repair's chains, and that was not reached in this run.
+
+Structure kept
+--------------
+
+The flow keeps the tree builder's own tree and adds three steps around it (``flow/cts.tcl``): clock wires over 600 um are buffered, clk_map is delayed ahead of its root until its mean arrival at ss is within 0.15 ns of clk_pix's, and each clock gate enable gets its reset input from a branch of its own (``tap_gate_enables``). The cells put in by hand are marked dont_touch. Run F1 took this flow from the floorplan on 6 threads, as ``make`` does, to an ECO'd layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 49bde97
+     - Run F1
+   * - builder latency, clk_pix (ns)
+     - 4.86 to 5.10
+     - 4.93 to 5.21
+   * - clk_map delay cells
+     - none
+     - 11
+   * - enable taps
+     - none
+     - 11
+   * - hold delay cells for mode shift (tree and route stages)
+     - 349
+     - 20
+   * - overflow at the route stage, first and after repair (tracks)
+     - 1,003 and not taken
+     - 539 and 842
+   * - detailed-route violations
+     - 0
+     - 0
+   * - slew misses after routing, flow's count
+     - 15
+     - 27, 0 after the ECO
+   * - sign-off setup slack, worst (ns)
+     - +0.478
+     - +0.439 (routed layout before the ECO)
+   * - sign-off slew misses at ss
+     - 18 (clock tree)
+     - 8 (data nets, after the ECO), worst 0.525 ns
+   * - sign-off clocks group
+     - passed
+     - failed: one port register of clk_pix 0.589 ns from the mean (0.5 allowed) and 16 clock pins at up to 153 ps at tt (150 allowed)
+
+The clk_pix mean arrival at ss was 6.51 ns on the port registers of F1, against 3.5 ns for the target, so the own clock check still fails its insertion target. The 16 clock pins over 150 ps at tt and the port register 0.589 ns from the mean were not worked on in this run.

@@ -86,5 +86,35 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,003
      - 0
      - 799,925
+   * - :doc:`congestion_macro_gaps`, gap limits
+     - 3
+     - A
+     - global route
+     - -0.016 / +2.517
+     - not reported
+     - not reported
+     - 3
+     - not run
+     - not reported
+   * - :doc:`congestion_macro_gaps`, gap limits and the new cut
+     - 3
+     - B
+     - global route
+     - -0.276 / +1.583
+     - not reported
+     - not reported
+     - 778
+     - not run
+     - not reported
+   * - :doc:`clock_structure`, run F1
+     - 3
+     - A
+     - routed, ECO, GDS
+     - +0.357 / +1.527
+     - 0
+     - +0.078
+     - 842
+     - 0
+     - 799,938
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
