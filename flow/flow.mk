@@ -205,7 +205,13 @@ report-modes: $(FINAL_DIR)/demura.gds
 # picture of the placed layout
 OPENROAD ?= openroad
 
-.PHONY: layout_image
+.PHONY: layout_image layout_image_final
 layout_image: $(RUN_DIR)/place/demura.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RUN_DIR)/place/demura_placed.def LAYOUT_IMAGE=doc/layout_placed.png \
-	  $(OPENROAD) -exit flow/layout_image.tcl > $(RUN_DIR)/place/layout_image.log 2>&1
+	  LAYOUT_WIDTH=1600 $(OPENROAD) -exit flow/layout_image.tcl > $(RUN_DIR)/place/layout_image.log 2>&1
+
+# small picture of the final layout with its wires
+LAYOUT_FINAL_IMAGE ?= doc/layout_$(RUN_NAME)_routed.png
+layout_image_final:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/demura.def LAYOUT_IMAGE=$(LAYOUT_FINAL_IMAGE) LAYOUT_WIRES=1 \
+	  LAYOUT_WIDTH=800 $(OPENROAD) -exit flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1

@@ -6,6 +6,7 @@ foreach lef [glob $::env(MACRO_VIEWS)/*.lef] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# power straps and signal wires hide the cells at this scale
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(LAYOUT_IMAGE)
+# power straps hide the cells at this scale, and signal wires do too on the placed layout
+set wires [expr {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)}]
+save_image -width $::env(LAYOUT_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] $::env(LAYOUT_IMAGE)
