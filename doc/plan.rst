@@ -53,10 +53,9 @@ clk_pix reaches 10,040 registers and the 20 clock pins of the SRAMs. 6,160 of th
 The registers of one decode lane do not lie together. The body of a lane fills one channel, and its ports stand beside the dispatcher and the write arbiter in the column, so one gate per lane drives a subtree across the whole die, and the tree builder delays every ungated register to balance it. The tree is built in this order (``flow/cts.tcl`` and ``flow/clock_tree.tcl``):
 
 1. The tree builder builds both trees from the clock pins, on met3 and met4, with the skew bound of ``tools/`` and a non-default rule on the upper half of its levels. The SRAM clock pins are ordinary sinks of the clk_pix tree.
-2. Every clock wire longer than ``CLOCK_MAX_WIRE`` (600 um) is buffered, because the builder left a few long branch nets behind the clock gates, one of which reached 0.66 ns of slew at sign-off on the layout of 49bde97.
-3. clk_map is then delayed ahead of its root, by ``clkbuf_4`` cells beside it, until its mean arrival at ss is within ``CLOCK_MATCH_LIMIT`` (0.15 ns) of clk_pix's. In mode func this costs nothing, because the map port budgets follow the mean arrival of clk_map. In mode shift, where one source drives both pins, it lets the crossings between the trees meet hold without padding. Repair would size, move or remove cells put in by hand, so these cells are marked dont_touch once they are wired.
+2. clk_map is then delayed ahead of its root, by ``clkbuf_4`` cells beside it, until its mean arrival at ss is within ``CLOCK_MATCH_LIMIT`` (0.15 ns) of clk_pix's. In mode func this costs nothing, because the map port budgets follow the mean arrival of clk_map. In mode shift, where one source drives both pins, it lets the crossings between the trees meet hold without padding. Repair would size, move or remove cells put in by hand, so these cells are marked dont_touch once they are wired.
 
-Structures that copy each clock gate to the groups of registers it drives, with a root at each clock pin and a trunk to the centre of the loads, came within about 1 ns of the target below but lost 3 to 6 ns of setup at global route, on the enable and reset paths into the copies and on the longer top-level clock nets. They are recorded in ``runs/clock_structure.rst`` and are not used.
+Structures that copy each clock gate to the groups of registers it drives, with a root at each clock pin and a trunk to the centre of the loads, came within about 1 ns of the target below but lost 3 to 6 ns of setup at global route, on the enable and reset paths into the copies and on the longer top-level clock nets. They are recorded in ``runs/clock_structure.rst`` and are not used. Buffering every clock wire over 600 um after the tree (``repair_clock_nets``) put chains of plain buffers into some branches and spread clk_pix over 3.65 ns at ss, so slow clock nets are left to the ECO stage, which sizes their drivers.
 
 The insertion delay target follows from the number of stages. The farthest register lies about 3,250 um (Manhattan) from the clock pins. A ``clkbuf_16`` stage at ss takes about 0.35 to 0.45 ns, for up to about 600 um of clock wire or a cluster of 30 sinks. About 335 leaf drivers need four branch levels at a fanout of four, so an ungated register sees the input pin, the root, the trunk buffer, four branch levels and its leaf buffer: about 0.3 + 7 x 0.43 = 3.3 ns, or 3.5 ns with the wire between stages. A gated register sees its gate in place of one branch level, if the gate stands at its registers. The targets of the own clock check scale that by the corners' cell delays:
 

@@ -15,11 +15,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 
-# The tree builder leaves a few long branch nets behind the clock gates, which reached 0.66 ns of slew
-# at sign-off on the layout of 49bde97, so every clock wire longer than CLOCK_MAX_WIRE gets buffers.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
-
 # clk_map follows clk_pix
 source $flow_dir/clock_tree.tcl
 puts "clock match cells [match_clock_latency clk_map clk_pix $::env(CLOCK_MATCH_CELL) $::env(CLOCK_MATCH_LIMIT)]"
