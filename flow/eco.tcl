@@ -185,6 +185,19 @@ foreach kind {setup hold slew capacitance antenna} old $before new $after {
 }
 puts $summary [format "%-20s %8d %8d" "hold in mode shift" $shift_hold_before $shift_hold_after]
 puts $summary [format "%-20s %8s %8d" "detailed route" - $drc_count]
+
+# A patch that leaves more violations than it found is dropped, and the routed layout goes on as it
+# was: on one layout the legalizer moved an input buffer 803 um and the patch broke setup and slew.
+set worse [expr {[tcl::mathop::+ {*}$after] + $shift_hold_after + $drc_count > \
+  [tcl::mathop::+ {*}$before] + $shift_hold_before}]
+if {$worse} {
+  puts $summary "patch dropped: the routed layout is kept"
+  close $summary
+  foreach file {demura.odb demura.def demura.v demura.spef} {
+    file copy -force $::env(RUN_DIR)/route/$file $::env(STAGE_DIR)/$file
+  }
+  exit 0
+}
 close $summary
 
 write_db $::env(STAGE_DIR)/demura.odb

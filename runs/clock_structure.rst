@@ -95,7 +95,7 @@ The reset net wants a tree of its own rather than repair's chains, and that was 
 Structure kept
 --------------
 
-The flow keeps the tree builder's own tree and adds three steps around it (``flow/cts.tcl``): clock wires over 600 um are buffered, clk_map is delayed ahead of its root until its mean arrival at ss is within 0.15 ns of clk_pix's, and each clock gate enable gets its reset input from a branch of its own (``tap_gate_enables``). The cells put in by hand are marked dont_touch. Run F1 took this flow from the floorplan on 6 threads, as ``make`` does, to an ECO'd layout:
+The flow keeps the tree builder's own tree and adds two steps around it (``flow/cts.tcl``): clk_map is delayed ahead of its root until its mean arrival at ss is within 0.15 ns of clk_pix's, and each clock gate enable gets its reset input from a branch of its own (``tap_gate_enables``). The cells put in by hand are marked dont_touch. Run F1 took this flow, with a third step that buffered every clock wire over 600 um (``repair_clock_nets``), from the floorplan on 6 threads, as ``make`` does, to an ECO'd layout:
 
 .. list-table::
    :header-rows: 1
@@ -134,4 +134,4 @@ The flow keeps the tree builder's own tree and adds three steps around it (``flo
      - passed
      - failed: one port register of clk_pix 0.589 ns from the mean (0.5 allowed) and 16 clock pins at up to 153 ps at tt (150 allowed)
 
-The clk_pix mean arrival at ss was 6.51 ns on the port registers of F1, against 3.5 ns for the target, so the own clock check still fails its insertion target. The 16 clock pins over 150 ps at tt and the port register 0.589 ns from the mean were not worked on in this run.
+The clk_pix mean arrival at ss was 6.51 ns on the port registers of F1, against 3.5 ns for the target, so the own clock check still fails its insertion target. The clean build of the same flow (``runs/signoff_clean_build.rst``) showed why clocks failed: the wire buffering had put up to eight plain ``buf_6`` and ``buf_8`` cells into single branches of the finished tree, and clk_pix spread over 3.65 ns. The step was taken out, and slow clock nets are left to the ECO stage.
