@@ -36,3 +36,19 @@ Sign-off of revision B failed every check that reads a layout, because there is 
    shift: mean insertion delay of clk_map 6.164 ns and clk_pix 6.506 ns differ by 0.342 ns
 
 The latest register's clock path held eight plain ``buf_6`` and ``buf_8`` cells (``wire38599`` to ``wire38633``) that ``repair_clock_nets`` had put into the finished tree to cut wires over 600 um, 3.5 ns between them. That step came in to mend the 18 slow clock pins of 49bde97, and it is taken out in commit 3fff7ec. The pin check passed on the placed layouts (33 west, 33 east, 22 south and 35 north pins, north pins 51.995 um lower) and failed on the final layouts, since revision B has none. The netlist check passed: both revisions read the netlist of hash ``1c03c14e``.
+
+Second build, commit 3fff7ec
+----------------------------
+
+Without the wire buffering, revision A's route stage passed its gate (``global route: overflow 459, setup WNS 0.297 ns``) and routed with 0 violations and 40 slew misses by the flow's count. The ECO then made the layout worse:
+
+.. code-block:: text
+
+   violations             before    after
+   setup                       0       34
+   slew                       40      280
+   capacitance                 0        8
+
+   [WARNING DPL-9537] On the routed layout 50 cell(s) moved over 12 rows, input38634 by 803.2 um, since no place was free nearer.
+
+Sign-off found setup at -2.14 ns from ``pixel_in_rgb[3]`` and slews up to 4.3 ns on the moved input buffer's nets. The build was stopped during sign-off. From commit 8765a1d the ECO stage drops a patch that leaves more violations than it found, and the routed layout goes on unchanged.
