@@ -52,3 +52,21 @@ Without the wire buffering, revision A's route stage passed its gate (``global r
    [WARNING DPL-9537] On the routed layout 50 cell(s) moved over 12 rows, input38634 by 803.2 um, since no place was free nearer.
 
 Sign-off found setup at -2.14 ns from ``pixel_in_rgb[3]`` and slews up to 4.3 ns on the moved input buffer's nets. The build was stopped during sign-off. From commit 8765a1d the ECO stage drops a patch that leaves more violations than it found, and the routed layout goes on unchanged.
+
+Third build, commit 8765a1d
+---------------------------
+
+The build took 2,444 s and ended with exit status 2. Revision B's route stage again refused detailed routing (``global route: overflow 151015, setup WNS -31.702 ns``). Revision A's ECO produced the same patch as in the second build, and the stage dropped it (``patch dropped: the routed layout is kept``), so the final layout is the routed one. Sign-off of revision A:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 229 s
+           fail slew/func/ss_100C_1v60: 30 pins over; worst antload40/A 0.65 ns (at most 0.5), clkbuf_leaf_0__00506_/A 0.65 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst g_bank[4].u_port.u_ram.u_macro/dout1[2] 28.34 fF (at most 27.56)
+   PASS  slack        45 of 45 items passed, 232 s
+   FAIL  clocks       14 of 16 items passed, 427 s
+           fail slew/func/tt_025C_1v80: 154.19 ps (at most 150), u_decoder.g_lane[1].u_lane.pack_data[58]$_DFFE_PP_/CLK; 24 of 10610 pins over
+   PASS  drc          3 of 3 items passed, 1290 s
+   SIGNOFF FAIL demura (not signed off): 27 passed; failed: clocks; open: electrical
+
+Setup is +0.277 ns (func) and +0.553 ns (shift) at ss, hold +0.089 ns at ff. IR drop is 0.036% and power 126.2 mW. Mode shift needed 26 hold delay cells. The own checks of revision A passed four-state reset and utilization (43.01%). The clock check failed its targets (clk_pix 5.651 to 6.485 ns at ss, mean 5.884, skew 0.835; clk_map mean 5.670 ns, 0.214 ns from clk_pix). The scan check reported chain 3 as ending after 1,326 flops: the Q of ``g_bank[5].u_port.address_row[2]`` reaches the next scan input through an inverter pair that repair added (``rebuffer2670``), which the checker does not follow. Whether the chain is whole there has not been traced; sign-off's equivalence and gate-level runs pass. Revision B's sign-off failed every layout check (6 passed), its own checks failed on the missing layout, the pin check passed on the placed layouts and failed on the final ones, and the netlist check passed. ``runs/signoff.csv`` holds the figures of this build.
