@@ -75,7 +75,7 @@ Before routing, the checks run on the placed database, for example ``make check-
 Scan shift
 ----------
 
-The script follows each chain in the netlist from ``scan_in[i]`` through buffers and inverters to the ``SCD`` pin of the next scan flop or the ``D`` pin of a lockup latch, and on from its output, until it reaches a ``scan_out`` port. An AND gate whose other input comes from ``scan_mode`` or ``scan_en`` is passed as well. It fails when a net reaches no scan input or more than one, when chain ``i`` ends at another ``scan_out``, when a chain inverts its data, when the ``SCE`` pin of a flop is not driven from ``scan_en``, when there are not eight chains, when the lengths differ by more than one flop, or when a scan flop is on no chain. It prints the flops and lockup latches of each chain and passes the lengths to the testbench as plusargs.
+The script follows each chain in the netlist from ``scan_in[i]`` through buffers and inverters to the ``SCD`` pin of the next scan flop or the ``D`` pin of a lockup latch, and on from its output, until it reaches a ``scan_out`` port. An AND gate whose other input comes from ``scan_mode`` or ``scan_en`` is passed as well, and so is an ``and2b`` gate (output high when ``A_N`` is low and ``B`` high) whose ``A_N`` input comes from the inverse of one of them: timing repair on the routed layout of 8765a1d remapped the gate after chain 3's last flop into that form. It fails when a net reaches no scan input or more than one, when chain ``i`` ends at another ``scan_out``, when a chain inverts its data, when the ``SCE`` pin of a flop is not driven from ``scan_en``, when there are not eight chains, when the lengths differ by more than one flop, or when a scan flop is on no chain. It prints the flops and lockup latches of each chain and passes the lengths to the testbench as plusargs.
 
 A chain's length is its number of flops. The lockup latch is open while clk_map is low and holds the bit for the next clk_pix edge, so it adds no shift cycle. The netlist is simulated with the kit's cell models. A latch written as an ``always_latch`` would pass the new value at the edge on which it opens, where the cell passes the old one. Both clock pins are driven from one 50 ns clock, with ``scan_mode`` and ``scan_en`` high and both resets released. The shift lasts the length of the longest chain plus 300 cycles. Each chain receives 64 alternating bits and then random bits of its own, and every ``scan_out`` bit after the chain's length must equal the bit sent that many cycles before. An X counts as a mismatch.
 
@@ -238,6 +238,9 @@ Each check was run once on an input broken on purpose. None of these inputs is k
    * - ``check-scan``
      - placed netlist with the drivers of ``scan_out[3]`` and ``scan_out[4]`` swapped
      - ``FAIL chain 3: scan_in[3] reaches scan_out[4] after 1326 flops`` and the same for chain 4
+   * - ``check-scan``
+     - final netlist of the clean build of 8765a1d with the ``A_N`` input of ``remap42705`` (the ``and2b_1`` ahead of ``scan_out[3]``) taken straight from ``scan_mode``, so that the gate closes in mode shift
+     - ``FAIL chain 3: after 1326 flops (g_bank[5].u_port.address_row[2]$_DFFE_PP_) the chain reaches nothing``
    * - ``check-scan``
      - chain 0 given a length of 1328 instead of 1327
      - ``SCAN FAIL`` and ``182 scan_out bits differ from scan_in``

@@ -12,6 +12,8 @@ INVERTER = re.compile(r"__(clk)?(inv|invlp|bufinv)_\d+$")
 SCAN_FLOP = re.compile(r"__s(e)?df\w*_\d+$")
 LATCH = re.compile(r"__dl(x|r)\w*_\d+$")
 AND_GATE = re.compile(r"__and2_\d+$")
+# and2b: X = !A_N & B. Repair remaps an AND of data with an inverted scan_mode into one.
+AND_GATE_INVERTED_A = re.compile(r"__and2b_\d+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|[(){},;.\[\]:]|\S")
 
@@ -109,12 +111,15 @@ class Netlist:
                 found += self.scan_sinks(self.pin_net(name, "Y"), not inverted, seen)
             elif pin in ("A", "B") and AND_GATE.search(cell) and self.opened_by_scan(name, "B" if pin == "A" else "A"):
                 found += self.scan_sinks(self.pin_net(name, "X"), inverted, seen)
+            elif pin == "B" and AND_GATE_INVERTED_A.search(cell) and self.opened_by_scan(name, "A_N", True):
+                found += self.scan_sinks(self.pin_net(name, "X"), inverted, seen)
         return found
 
     # an AND gate that scan_mode or scan_en holds open during shift, such as one that keeps scan_out low in func
-    def opened_by_scan(self, name, other_pin):
+    # (an and2b gate's A_N pin is open when its source is inverted)
+    def opened_by_scan(self, name, other_pin, active_low=False):
         source, inverted = self.source_port(self.pin_net(name, other_pin))
-        return source in ("scan_mode", "scan_en") and not inverted
+        return source in ("scan_mode", "scan_en") and inverted == active_low
 
     # port that drives a net through buffers and inverters, with its polarity
     def source_port(self, net):
