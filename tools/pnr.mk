@@ -1,8 +1,20 @@
 # options of the layout tool that OpenROAD lacks, passed to flow/cts.tcl
 # The tree builder trades skew for slack unless a bound is given. A bound of 0.2 ns gave a deeper tree
 # with more skew after routing (0.85 ns against 0.79 ns at the slow corner), so 0.3 ns stays.
+# -distance_between_buffers bounds the wire between two cells of the tree: unbounded, clkbuf_16 cells
+# drove upper nets with 0.58 to 0.75 ns of slew at the slow corner once routed; 600 um kept every
+# tree pin within 0.5 ns for about 0.2 ns more insertion delay, and 300 um added 2.4 ns.
+# Revision B keeps the unbounded tree: with the bound its tree left 1,195 hold ends at the first global
+# route (25 without), and their padding in its crowded channels cost 5 ns of setup.
+ifeq ($(REVISION),B)
 export CTS_TOOL_ARGS = -max_skew 0.3
+else
+export CTS_TOOL_ARGS = -max_skew 0.3 -distance_between_buffers 600
+endif
 
 # Repair leaves the nets of ports under case analysis alone unless told, and scan_en then drives
 # every scan flop unbuffered.
 export REPAIR_TOOL_ARGS = -case_ports
+
+# procedures that flow/ calls where the layout tool has a command of its own (tools/pnr_hooks.tcl)
+export PNR_HOOKS = tools/pnr_hooks.tcl
