@@ -69,3 +69,83 @@ proc match_clock_latency {early_clock late_clock master_name limit} {
   puts [format "%s follows %s within %.3f ns after %d delay cells" $early_clock $late_clock $gap $added]
   return $added
 }
+
+# nets of the clock trees that a cell drives: outputs of the tree's buffers and of the clock gates
+proc clock_driver_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock drivers sized for slew: the tree builder leaves some leaf buffers and clock gates whose
+# register pins see more than the sign-off limit of clock-pin slew, and some upper buffers whose long
+# nets pass the SDC's slew limit at the slow corner once routed. Each driver of a clock net whose
+# slowest load is over its limit (sink_limit at register clock pins, node_limit at other pins) is
+# sized up one step within its family, until no net is over or no larger size is left. Returns the
+# count of changes and prints the nets left over. Placement estimates of clock wires read about half
+# the routed slew on this block (0.31 against 0.69 ns, 0.13 against 0.23 ns), and global-route
+# estimates within 10 % of sign-off, so the route stage calls this on its global routes.
+proc size_clock_drivers {sink_limit node_limit rounds parasitics} {
+  set db [ord::get_db]
+  set changed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set over {}
+    foreach net [clock_driver_nets] {
+      set worst_sink 0.0
+      set worst_node 0.0
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {[get_property $pin is_register_clock]} {
+          set worst_sink [expr {max($worst_sink, $slew)}]
+        } else {
+          set worst_node [expr {max($worst_node, $slew)}]
+        }
+      }
+      if {$worst_sink > $sink_limit || $worst_node > $node_limit} {
+        lappend over $net
+      }
+    }
+    set resized 0
+    foreach net [lsort -unique $over] {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
+        continue
+      }
+      set bigger ""
+      foreach candidate {2 4 8 12 16} {
+        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+          set bigger ${family}_$candidate
+          break
+        }
+      }
+      if {$bigger ne ""} {
+        replace_cell $cell $bigger
+        incr resized
+      }
+    }
+    incr changed $resized
+    if {$resized == 0} {
+      break
+    }
+  }
+  foreach net [lsort -unique $over] {
+    puts "clock net still over its slew limit: [get_full_name $net]"
+  }
+  return $changed
+}

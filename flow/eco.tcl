@@ -59,26 +59,50 @@ proc mend_slew_violations {} {
   return [dict size $nets]
 }
 
+# setup and hold ends, slew against the SDC's limit less the margin, capacitance, antennas, and slew
+# against the SDC's own limit
 proc violation_counts {} {
+  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
+  set slew_at_limit [sta::max_slew_violation_count]
+  set_max_transition $::count_limit [current_design]
   return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas] $slew_at_limit]
 }
 
 # violations left by the route
 # The ECO mends slew against ECO_SLEW_LIMIT. Sign-off extracts more wire capacitance than the flow and
 # found 8 pins between 0.50 and 0.525 ns where the flow saw none, but a limit of 0.44 ns changed 254
 # ends, and detailed routing of the patch then left shorts (run F1 of runs/clock_structure.rst).
+# Violations are counted against the SDC's slew limit less ECO_SLEW_MARGIN percent.
+set count_limit [expr {$::env(SDC_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 read_spef $::env(RUN_DIR)/route/demura.spef
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set_max_transition $count_limit [current_design]
 set before [violation_counts]
 read_mode shift
 set shift_hold_before [sta::endpoint_violation_count min]
 read_mode func
 write_timing_report $::env(STAGE_DIR)/timing_before.rpt
 puts "before ECO: setup [lindex $before 0], hold [lindex $before 1], slew [lindex $before 2],\
-  capacitance [lindex $before 3], antenna [lindex $before 4]"
+  capacitance [lindex $before 3], antenna [lindex $before 4], slew at the SDC's limit [lindex $before 5]"
 
-if {[tcl::mathop::+ {*}$before] > 0} {
+if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_repair_routed]]} {
+  # The layout tool's own repair of the routed layout (tools/): it repairs on its extraction, routes
+  # and extracts again, and undoes a round that leaves more violations. Slew and load are repaired
+  # with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand, against the SDC's limits.
+  remove_fillers
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
+  eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) 0 \
+    $::env(ECO_HOLD_SLACK_MARGIN) $::env(DROUTE_TIME_LIMIT)
+  set_max_transition $count_limit [current_design]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $platform_rules
+  write_spef $::env(STAGE_DIR)/demura.spef
+  read_spef $::env(STAGE_DIR)/demura.spef
+} elseif {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -180,16 +204,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ST
 
 set summary [open $::env(STAGE_DIR)/eco.rpt w]
 puts $summary [format "%-20s %8s %8s" violations before after]
-foreach kind {setup hold slew capacitance antenna} old $before new $after {
+foreach kind [list setup hold "slew at $count_limit ns" capacitance antenna \
+    "slew at $::env(SDC_SLEW_LIMIT) ns"] old $before new $after {
   puts $summary [format "%-20s %8d %8d" $kind $old $new]
 }
 puts $summary [format "%-20s %8d %8d" "hold in mode shift" $shift_hold_before $shift_hold_after]
 puts $summary [format "%-20s %8s %8d" "detailed route" - $drc_count]
 
-# A patch that leaves more violations than it found is dropped, and the routed layout goes on as it
-# was: on one layout the legalizer moved an input buffer 803 um and the patch broke setup and slew.
-set worse [expr {[tcl::mathop::+ {*}$after] + $shift_hold_after + $drc_count > \
-  [tcl::mathop::+ {*}$before] + $shift_hold_before}]
+# A patch that leaves more violations of any kind than it found, or any routing violation, is dropped,
+# and the routed layout goes on as it was: on one layout the legalizer moved an input buffer 803 um
+# and the patch broke setup and slew. Slew against the limit less the margin may rise where the
+# count against the SDC's limit does not.
+set worse [expr {$drc_count > 0 || $shift_hold_after > $shift_hold_before}]
+foreach index {0 1 3 4 5} {
+  if {[lindex $after $index] > [lindex $before $index]} {
+    set worse 1
+  }
+}
 if {$worse} {
   puts $summary "patch dropped: the routed layout is kept"
   close $summary

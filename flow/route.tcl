@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/clock_tree.tcl
 free_scan_ports
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
@@ -20,11 +21,19 @@ puts "global route overflow $overflow"
 # The router keeps its guides up to date for the cells that repair adds or moves.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design {*}$::env(REPAIR_TOOL_ARGS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+puts "clock drivers sized for slew [size_clock_drivers $::env(CLOCK_SINK_SLEW_MAX) $::env(CLOCK_NODE_SLEW_MAX) 3 \
+  -global_routing]"
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design {*}$::env(REPAIR_TOOL_ARGS)
+}
+if {$::env(ROUTE_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts "delay cells for hold in mode shift [pad_shift_hold $::env(HOLD_SLACK_MARGIN) -global_routing]"
-repair_design {*}$::env(REPAIR_TOOL_ARGS)
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design {*}$::env(REPAIR_TOOL_ARGS)
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
@@ -50,8 +59,26 @@ if {$overflow > $::env(ROUTE_MAX_OVERFLOW) || $worst_setup < -$::env(DROUTE_MAX_
 }
 
 # detailed route
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+# A call that ends with violations is followed by another from its wires, up to DROUTE_CALLS in all.
+proc route_violation_count {file_name} {
+  drt::check_drc -output_file $file_name
+  if {![file exists $file_name]} {
+    return 0
+  }
+  set handle [open $file_name]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+for {set call 1} {$call <= $::env(DROUTE_CALLS)} {incr call} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+  set violations [route_violation_count $::env(STAGE_DIR)/route_drc_$call.rpt]
+  puts "detailed route call $call: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 # fill
 # The padding beside conb_1 keeps logic cells away; fill cells may abut it, and the check would count them.

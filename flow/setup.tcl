@@ -5,6 +5,11 @@ set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1
 
 set_thread_count $::env(PNR_THREADS)
 
+# procedures for steps where the layout tool has a command of its own (tools/)
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # physical views
 if {$input_db eq ""} {
   read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
