@@ -116,5 +116,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 842
      - 0
      - 799,938
+   * - :doc:`clock_tree_slew`, run a6
+     - 3
+     - A
+     - routed, ECO, GDS
+     - +0.643 / +1.722
+     - 0
+     - +0.039
+     - 322
+     - 0
+     - not reported
+   * - :doc:`revb_route`, run b3
+     - 3
+     - B
+     - routed
+     - -1.877 / +0.744
+     - -21.2
+     - +0.034
+     - 1,960
+     - 0
+     - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
