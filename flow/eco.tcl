@@ -59,6 +59,21 @@ proc mend_slew_violations {} {
   return [dict size $nets]
 }
 
+# Fill and decap cells from the route stage's filler_placement. The layout database reads the kit's
+# decap cells as plain core cells, so remove_fillers leaves them: on revision B's routed layout they
+# held 347,658 um2, and the ECO found the rows 95.7 % full and could neither buffer nor size.
+proc remove_fill_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]] && \
+        [regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}
+
 # setup and hold ends, slew against the SDC's limit less the margin, capacitance, antennas, and slew
 # against the SDC's own limit
 proc violation_counts {} {
@@ -89,7 +104,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   # The layout tool's own repair of the routed layout (tools/): it repairs on its extraction, routes
   # and extracts again, and undoes a round that leaves more violations. Slew and load are repaired
   # with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand, against the SDC's limits.
-  remove_fillers
+  puts "fill and decap cells removed [remove_fill_cells]"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
   eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) 0 \
@@ -108,7 +123,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  remove_fillers
+  puts "fill and decap cells removed [remove_fill_cells]"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -start_incremental
   # Only the failing ends are mended. Repair of the whole design on a routed layout resized thousands of
