@@ -29,6 +29,7 @@ read_constraints $::env(SDC_FILE)
 # reset branches to the clock gate enables
 estimate_parasitics -placement
 puts "clock gate enable taps [tap_gate_enables sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_8]"
+puts "clock gate enable repeaters [buffer_enable_lines $::env(ENABLE_LINE_BUFFER) $::env(ENABLE_LINE_SPACING)]"
 
 # repair at both corners
 estimate_parasitics -placement

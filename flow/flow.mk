@@ -53,6 +53,13 @@ export REPAIR_TOOL_ARGS ?=
 # clk_map is delayed at its root until its mean arrival is within CLOCK_MATCH_LIMIT (ns) of clk_pix's
 export CLOCK_MATCH_CELL = sky130_fd_sc_hd__clkbuf_4
 export CLOCK_MATCH_LIMIT = 0.15
+# repeaters on the reset branches to the clock gate enables (flow/repair.tcl), a buf_8 each 400 um at
+# most: in run b7 of runs/revb_route.rst they replaced revision B's worst path, a chain of 28 small
+# buffers (9.6 ns), the branches met setup after routing, and setup at the gate of detailed routing
+# went from -2.40 to -1.06 ns; but the routed layout ended at -1.34 ns with 599 slew pins, against
+# -1.10 ns and 185 for the same flow without them after the ECO. They stay off (0) on both revisions.
+export ENABLE_LINE_BUFFER = sky130_fd_sc_hd__buf_8
+export ENABLE_LINE_SPACING = 0
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
@@ -117,7 +124,7 @@ FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEI
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE
+  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
 # date moves only then.

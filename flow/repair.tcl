@@ -177,3 +177,48 @@ proc tap_gate_enables {buffer_master inverter_master} {
   global_connect
   return $taps
 }
+
+# Each reset branch to a clock gate enable runs from the synchronizer under the logic column to a lane
+# across a macro channel, up to about 2,300 um. Left to repair, it became a chain of 28 small buffers
+# (9.6 ns) on revision B's detoured routes. It is built here as a line of equal repeaters at most
+# spacing um apart on the straight line from driver to load. A spacing of 0 leaves the branches to repair.
+proc buffer_enable_lines {master spacing} {
+  if {$spacing <= 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match gate_enable_tap*_net [$net getName]]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set drivers [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if {[llength $loads] != 1 || [llength $drivers] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x0 y0
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $loads]] getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set repeaters [expr {int(ceil($length / $spacing)) - 1}]
+    set keep [list [get_cells -of_objects $drivers]]
+    set load $loads
+    for {set k $repeaters} {$k >= 1} {incr k -1} {
+      set share [expr {$k / double($repeaters + 1)}]
+      set buffer [insert_buffer -buffer_cell $master -load_pins $load \
+        -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]] \
+        -buffer_name enable_line -net_name enable_line_net]
+      lappend keep $buffer
+      set load [get_pins [get_full_name $buffer]/A]
+      incr count
+    }
+    # The line's cells are kept from later repair once the line stands. Its nets are not: where the
+    # legalizer or a macro puts a detour into a segment, repair buffers it (on revision A segments of
+    # up to 1,320 um of wire reached 0.82 ns of slew while their nets were kept too).
+    foreach cell $keep {
+      set_dont_touch $cell
+    }
+  }
+  return $count
+}

@@ -73,7 +73,82 @@ Fix now in the flow
 - Detailed routing is called again from its own wires while violations remain, up to ``DROUTE_CALLS`` (3).
 - Revision B's gate takes up to 2,500 tracks and 3.0 ns of setup, because detailed routing clears the overflow and the extracted setup is better than the global-route estimate (-1.877 against -2.402 ns).
 
+ECO with room, and four attempts at setup before routing
+--------------------------------------------------------
+
+The ECO of b3 kept nothing, and its log said why: ``cells fill 95.7 % of the core``. The layout database
+reads the kit's decap cells as plain core cells, so ``remove_fillers`` left the 34,238 decap cells that
+the route stage's fill had put in (347,658 um2) in the rows, and the repair had no room to buffer or
+size. The ECO now removes every ``FILLER_`` cell of the fill before the repair (``flow/eco.tcl``), and
+puts the fill back after it.
+
+The route stage's setup repair on b3's global routes was taken back whole (``RSZ-9930``): it goes by
+the worst end, which was the reset branch into the clock gate of decode lane 1 (-2.368 ns), and judged
+that out of reach. The runs below attack that branch and the rest of the late paths before routing.
+Each starts from b3's placement (b9 and b10 from its floorplan) with the ECO fix in place; folders
+``build/exp/b3e`` and ``b7`` to ``b10``, not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Gate line (overflow, setup WNS)
+     - Result after routing and ECO
+   * - b3e
+     - b3's routed layout, ECO with the fill removed
+     - (1,960, -2.402 ns)
+     - 4 rounds kept: setup -1.877 to -1.098 ns, ends 79 to 68, TNS -21.2 to -14.7 ns, pins over 0.5 ns 230 to 185
+   * - b7
+     - each reset branch to a lane clock gate built as a line of ``buf_8`` repeaters at most 400 um
+       apart, its cells and nets kept from repair
+     - 2,322, -1.061 ns
+     - branches met (+2.6 ns); routed in 3 calls (40, 11, 0 violations); setup -1.340 ns on 51 ends,
+       599 pins over 0.5 ns; the ECO's rounds left up to 10,789 router violations and were put back,
+       setup stayed -1.338 ns
+   * - b8
+     - b7, setup repair after the tree aims at 0.8 ns in hand (``SETUP_SLACK_MARGIN``, 0.1 before)
+     - 11,554, +0.331 ns
+     - refused at the gate: the buffers that bought the slack crowded the channels
+   * - b9
+     - b7, the logic column held to 70 % during global placement (``COLUMN_MAX_DENSITY``, 60 % before)
+     - 3,356, -1.551 ns
+     - refused; column density 0.651, channel N east still 0.971
+   * - b10
+     - b9 with 0.4 ns in hand after the tree
+     - 3,431, -0.927 ns
+     - refused
+
+Cause
+~~~~~
+
+Revision B's channels are where the strip was taken. From placement reports of the clean build of
+efed002 (``place/regions.rpt``):
+
+.. code-block:: text
+
+   region           height A  height B  density A  density B
+   channel_N_east      75.8      62.2      0.882      0.980
+   channel_A_west      78.5      64.9      0.645      0.782
+   channel_A_east      78.5      64.9      0.714      0.921
+   channel_B_west      97.5      73.1      0.709      0.757
+
+The first global route of that build overflows by 256 tracks on A, 228 of them at the west mouth of
+channel A, and by 1,694 on B, mostly in channels A and B beside the column (x = 750 to 1,500 um). Every
+change that bought setup before routing added cells to these channels and overflow with them (b8 to
+b10); the one that did not (b7) routed, but its channels were then too full for the ECO to place and
+route any patch. The failing ends after b3e's ECO are the line-control state and owner fan-out to the
+write arbiter (34 ends, the worst -1.098 ns, over about 1,500 um of wire from the column at y = 540 um
+to the arbiter at y = 1,490 um, where revision A's repair had room for ``inv_16`` and ``bufbuf_16``
+drivers on the same path and meets it by +1.64 ns), then the decode lanes' ``value_step`` to
+``product`` and ``payload`` to ``term`` paths.
+
 Open
 ----
 
-Revision B's routed layout misses setup by about 1.9 ns and has about 230 pins over 0.5 ns at ss, and the ECO found no round that it could keep. The candidates are buffering the reset branches to the clock gates as lines of strong buffers, a place for ``u_line_control`` and the write arbiter that shortens the state fan-out, and room in channels A and B. The final clean build's figures are in ``runs/signoff_clean_build.rst``.
+Revision B keeps b3's flow with the ECO fix, the best of these runs. It misses setup by about 1.1 ns
+and has about 185 pins over 0.5 ns at ss in the flow's extraction. A fix needs more routing room in
+channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the
+strip's rows from channel N and the north margin rather than channels A and B, or a placement of the
+write arbiter and line control that shortens the fan-out across channel A. The final clean build's
+figures are in ``runs/signoff_clean_build.rst``.
