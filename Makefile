@@ -145,5 +145,13 @@ signoff:
 	echo "=== own checks, revision B"; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	echo "=== revision B against revision A"; \
-	scripts/run_steps.sh "check-pins PIN_STAGE=place" "check-pins PIN_STAGE=final" check-netlist-source || status=1; \
+	scripts/run_steps.sh "check-pins PIN_STAGE=place" "check-pins PIN_STAGE=final" check-netlist-source strip-cost || status=1; \
 	exit $$status
+
+# tables that compare the two revisions of one build (runs/revision_b_strip.rst)
+.PHONY: strip-cost
+strip-cost:
+	$(MAKE) --no-print-directory route-regions $(REVISION_DIRS_A)
+	$(MAKE) --no-print-directory route-regions $(REVISION_DIRS_B)
+	python3 scripts/strip_cost.py $(BUILD) $(REVB_BUILD) build/signoff/$(TOP) build/signoff/$(REVB) > build/strip_cost.rst
+	@echo "build/strip_cost.rst written"

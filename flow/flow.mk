@@ -230,6 +230,13 @@ $(FINAL_DIR)/demura.gds: $(FINAL_DIR)/inputs.sha
 	  { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
 	@cat $(@D)/gds.log
 
+# global-route overflow by region and cells by kind of the final layout (scripts/strip_cost.py)
+.PHONY: route-regions
+route-regions: $(FINAL_DIR)/regions.tsv
+$(FINAL_DIR)/regions.tsv: $(FINAL_DIR)/demura.gds flow/report_route_regions.tcl flow/regions.tcl
+	REPORT=$@ $(PNR) flow/report_route_regions.tcl > $(FINAL_DIR)/regions.log 2>&1 || \
+	  { tail -5 $(FINAL_DIR)/regions.log; rm -f $@; exit 1; }
+
 # timing of the final layout in each mode, from its own extraction
 .PHONY: report-modes
 report-modes: $(FINAL_DIR)/demura.gds
