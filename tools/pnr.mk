@@ -16,5 +16,12 @@ endif
 # every scan flop unbuffered.
 export REPAIR_TOOL_ARGS = -case_ports
 
+# Options of the layout tool's repair of the routed layout (tools/pnr_hooks.tcl). With its defaults the
+# repair of revision B's routed layout ended short of its target, round 11 undone for too little gain
+# (RCX-0970), at -1.083 ns of setup and 185 slew pins. -more_rounds adds rounds where a miss is closing
+# and for clock nets; -all_gains keeps a round for any gain. With both, the same routed layout ended at
+# -0.512 ns and 159 slew pins (run b11 of runs/revb_route.rst); revision A's ECO was unchanged (a12).
+export ECO_TOOL_ARGS = -more_rounds -all_gains
+
 # procedures that flow/ calls where the layout tool has a command of its own (tools/pnr_hooks.tcl)
 export PNR_HOOKS = tools/pnr_hooks.tcl

@@ -9,5 +9,5 @@ proc eco_repair_routed {rules slew_margin cap_margin setup_margin hold_margin ti
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
-    -route_args [list -droute_time_limit $time_limit]
+    -route_args [list -droute_time_limit $time_limit] {*}$::env(ECO_TOOL_ARGS)
 }
