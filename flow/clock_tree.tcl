@@ -149,3 +149,101 @@ proc size_clock_drivers {sink_limit node_limit rounds parasitics} {
   }
   return $changed
 }
+
+# The tree builder clusters sinks by distance alone, so some of its nets join a driver on one side of a
+# macro row to a load on the other. Their wires go round the macro: on revision A such a net of 470 um
+# between driver and load was routed with 1,172 um and 0.32 pF, and its far pins came to 0.504 ns of
+# slew at ss. A load is across a macro when both L-shaped paths from its driver meet a macro. Each
+# such load of a clock net is moved to the nearest net of the same tree level and clock root whose
+# driver reaches it without crossing one, if that driver is nearer. Returns the count of loads moved.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc segment_meets_macro {x0 y0 x1 y1 boxes} {
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$high_x > $box_x0 && $low_x < $box_x1 && $high_y > $box_y0 && $low_y < $box_y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc across_macro {x0 y0 x1 y1 boxes} {
+  set first [expr {[segment_meets_macro $x0 $y0 $x1 $y0 $boxes] || [segment_meets_macro $x1 $y0 $x1 $y1 $boxes]}]
+  set second [expr {[segment_meets_macro $x0 $y0 $x0 $y1 $boxes] || [segment_meets_macro $x0 $y1 $x1 $y1 $boxes]}]
+  return [expr {$first && $second}]
+}
+
+# tree level and clock root of a net of the tree builder (clknet_LEVEL_..._ROOT), or {} for other nets
+proc tree_net_level {name} {
+  if {[regexp {^clknet_(\d+)_\d+(?:_\d+)*(?:__f_)?_(.+)$} $name -> level root]} {
+    return [list $level $root]
+  }
+  return {}
+}
+
+proc reattach_across_macros {} {
+  set block [ord::get_db_block]
+  set boxes [macro_boxes]
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [tree_net_level [$net getName]] eq {}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend drivers [tree_net_level [$net getName]] [list $net [$iterm getInst]]
+      }
+    }
+  }
+  set moved 0
+  dict for {key entries} $drivers {
+    foreach entry $entries {
+      lassign $entry net driver
+      lassign [$driver getLocation] x0 y0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x1 y1
+        if {![across_macro $x0 $y0 $x1 $y1 $boxes]} {
+          continue
+        }
+        set best {}
+        set best_distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        foreach other $entries {
+          lassign $other other_net other_driver
+          if {$other_net eq $net} {
+            continue
+          }
+          lassign [$other_driver getLocation] x2 y2
+          set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+          if {$distance < $best_distance && ![across_macro $x2 $y2 $x1 $y1 $boxes]} {
+            set best $other_net
+            set best_distance $distance
+          }
+        }
+        if {$best ne {}} {
+          puts "clock load [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+          $iterm disconnect
+          $iterm connect $best
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}

@@ -15,8 +15,12 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 
-# clk_map follows clk_pix
 source $flow_dir/clock_tree.tcl
+if {$::env(CLOCK_MACRO_REATTACH)} {
+  puts "clock loads moved off nets across macros [reattach_across_macros]"
+}
+
+# clk_map follows clk_pix
 puts "clock match cells [match_clock_latency clk_map clk_pix $::env(CLOCK_MATCH_CELL) $::env(CLOCK_MATCH_LIMIT)]"
 detailed_placement
 puts "clock match cells kept [mark_clock_cells]"

@@ -60,6 +60,10 @@ export CLOCK_MATCH_LIMIT = 0.15
 # -1.10 ns and 185 for the same flow without them after the ECO. They stay off (0) on both revisions.
 export ENABLE_LINE_BUFFER = sky130_fd_sc_hd__buf_8
 export ENABLE_LINE_SPACING = 0
+# Clock loads across a macro row from their driver move to a net of the same tree level on their side
+# (flow/clock_tree.tcl). On revision A that took the routed layout's slew misses at 0.5 ns from 2 to 0,
+# and sign-off's electrical group passed (run a14 of runs/clock_tree_slew.rst).
+export CLOCK_MACRO_REATTACH = 1
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
@@ -124,7 +128,7 @@ FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEI
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING
+  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING CLOCK_MACRO_REATTACH
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
 # date moves only then.
@@ -203,7 +207,7 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl $(PNR_HOOKS),\
 	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
-	  ECO_CAP_MARGIN $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  ECO_CAP_MARGIN ECO_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
