@@ -85,7 +85,58 @@ Fix
 - The ECO stage repairs the routed layout with the layout tool's own command, with 12 % of the slew limit and 10 % of each capacitance limit in hand (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and drops the patch if any count at the SDC's limit rises.
 - Twins of ``clkbuf_16`` drivers (a7) were taken out again: the route that followed had 32 pins over 0.5 ns.
 
+The two pins: a net across a macro
+----------------------------------
+
+Runs a12 to a14 start from the clean build of commit 549f6fc, whose revision A matched a6 (first global route 256 tracks of overflow, 322 at the gate, 0 router violations, the same two pins). Their folders ``build/exp/a12`` to ``a14`` are not kept.
+
+The net of the two pins was read from the routed layout with the layout tool's database commands:
+
+.. code-block:: text
+
+   net clknet_7_0__f__00502_, routed wire 1,172.3 um
+     clkbuf_7_0__f__00502_/X    clkbuf_16   driver  (1035.5, 1028.2)
+     clkbuf_leaf_11__00502_/A   clkbuf_4    load    (1047.9,  560.3)
+     clkbuf_leaf_12__00502_/A   clkbuf_4    load    (1041.0, 1069.0)
+     antload57/A                clkinvlp_2  load    (1049.7,  563.0)
+   macro g_bank[4].u_port.u_ram.u_macro           (815.6, 603.8) to (1498.7, 1020.4)
+
+The driver stands north of bank 4 and a leaf buffer south of it, 470 um apart in a straight line. The macro blocks met1 to met4, so the route went west round it through the gap at x = 752 to 815 um, and the clkbuf_16 drove 0.32 pF. Cause: the tree builder clusters sinks by distance alone. At the tree stage of that build, 10 loads of clock nets lay across a macro from their driver, in the sense that both L-shaped paths between them meet a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from the clean build of 549f6fc
+     - First / gate overflow
+     - ECO: slew misses at 0.44 / 0.5 ns, after
+     - Result
+   * - a12
+     - the routed repair with ``-more_rounds -all_gains``, from the same routed layout
+     - 256 / 322
+     - 84 / 2
+     - the same rounds as without: round 3 undone (6 pins over), no further round
+   * - a13
+     - a12, then the layout tool's repair of the standing clock tree with a slew aim of 0.44 ns
+     - 256 / 322
+     - 101 / 2
+     - clk_pix skew 789 to 635 ps in the flow's extraction, register clock-pin slew 220 to 300 ps, the two pins unchanged; not kept, since the tt clock-pin slew limit (150 ps) had failed before at 154 ps
+   * - a14
+     - a12, and each load across a macro moved to the nearest net of the same tree level and clock root whose driver reaches it without crossing one (``reattach_across_macros``), before the tree is matched and repaired
+     - 240 / 281
+     - 41 / 0
+     - 7 loads moved, among them ``clkbuf_leaf_11__00502_``; 3 had no nearer net on their side
+
+``signoff run signoff/demura.toml --only electrical,clocks,slack -D layout=build/exp/a14/final`` printed::
+
+   FAIL  electrical   19 of 20 items passed, 363 s
+           fail pending/*: nothing fails under the pending row demura:electrical: remove the row
+   PASS  slack        45 of 45 items passed, 364 s
+   PASS  clocks       16 of 16 items passed, 578 s
+
+Its figures: setup +0.684 ns (func) and +2.281 ns (shift) at ss, hold +0.101 ns at ff, clk_pix mean arrival 6.040 ns and clk_map 5.753 ns at ss, port skew 0.308 ns. The move is now in the flow (``CLOCK_MACRO_REATTACH``), and the pending row is removed.
+
 Open
 ----
 
-The two pins at 0.5041 ns behind a ``clkbuf_16`` remain on the layout of a6. The final clean build's figures are in ``runs/signoff_clean_build.rst``. The clk_pix insertion delay stays about 5.3 ns at ss against the plan's 3.5 ns.
+The two pins of a6 are cured by a14. The final clean build's figures are in ``runs/signoff_clean_build.rst``. The clk_pix insertion delay stays about 6.0 ns at ss against the plan's 3.5 ns.

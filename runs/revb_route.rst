@@ -143,12 +143,35 @@ to the arbiter at y = 1,490 um, where revision A's repair had room for ``inv_16`
 drivers on the same path and meets it by +1.64 ns), then the decode lanes' ``value_step`` to
 ``product`` and ``payload`` to ``term`` paths.
 
+The ECO's rounds
+----------------
+
+The clean build of commit 549f6fc repeated b3e exactly (first global route 1,694 tracks of overflow, 1,960 and -2.402 ns at the gate, two detailed-routing calls to 0 violations, ECO to -1.083 ns in the flow's extraction with 68 failing ends and 185 pins over 0.5 ns). The layout tool's log of that ECO ended:
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 4 kept: setup slack -1.083, total -16.251, hold slack 0.053, pins at or over limits 197.
+   [INFO RCX-0912] Round 5 undone: too little gain.
+   ...
+   [INFO RCX-0970] The rounds end short of the target (setup, limits), since round 11 was undone for too little gain. -all_gains makes rounds for any gain.
+
+Run b11 repaired the same routed layout with the options that the message names and the rounds where a miss is closing (``-more_rounds -all_gains``, ``ECO_TOOL_ARGS`` in ``tools/pnr.mk``; folder ``build/exp/b11``, not kept):
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 5 kept: setup slack -1.060, total -16.258, hold slack 0.052, pins at or over limits 183.
+   [INFO RCX-0911] Round 7 kept: setup slack -0.512, total -8.497, hold slack 0.052, pins at or over limits 176.
+   [INFO RCX-0970] The rounds end short of the target (setup, limits), since round 15 was undone for too little gain.
+
+   violations             before    after
+   setup                      79       59
+   slew at 0.44 ns           756      676
+   slew at 0.5 ns            230      159
+   detailed route              -        0
+
+Rounds 10 to 13 left 152 to 164 pins at or over the limits and were undone, each because it brought violations or lost a check that was met (setup -0.504 to -0.527 ns). The options are now in the flow for both revisions; revision A's ECO did not change with them (run a12 of ``runs/clock_tree_slew.rst``). The final clean build also moves clock loads across a macro to a net on their side, which moved 5 loads of revision B's tree.
+
 Open
 ----
 
-Revision B keeps b3's flow with the ECO fix, the best of these runs. It misses setup by about 1.1 ns
-and has about 185 pins over 0.5 ns at ss in the flow's extraction. A fix needs more routing room in
-channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the
-strip's rows from channel N and the north margin rather than channels A and B, or a placement of the
-write arbiter and line control that shortens the fan-out across channel A. The final clean build's
-figures are in ``runs/signoff_clean_build.rst``.
+Revision B keeps b3's floorplan, placement and route flow with the ECO of b11, the best of these runs. It misses setup by about 0.5 ns in the flow's extraction and has about 160 pins over 0.5 ns at ss. A fix needs more routing room in channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the strip's rows from channel N and the north margin rather than channels A and B, or a placement of the write arbiter and line control that shortens the fan-out across channel A. The final clean build's figures are in ``runs/signoff_clean_build.rst``.
