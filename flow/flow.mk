@@ -62,8 +62,15 @@ export ENABLE_LINE_BUFFER = sky130_fd_sc_hd__buf_8
 export ENABLE_LINE_SPACING = 0
 # Clock loads across a macro row from their driver move to a net of the same tree level on their side
 # (flow/clock_tree.tcl). On revision A that took the routed layout's slew misses at 0.5 ns from 2 to 0,
-# and sign-off's electrical group passed (run a14 of runs/clock_tree_slew.rst).
+# and sign-off's electrical group passed (run a14 of runs/clock_tree_slew.rst). On revision B it moved
+# 5 loads and setup at the gate of detailed routing went from -2.40 to -0.77 ns, but the route ended
+# with a short at the corner of bank 6 after three calls and the stage stopped (build of 351dfe3, in
+# runs/revb_route.rst), so revision B keeps the tree of run b3.
+ifeq ($(REVISION),B)
+export CLOCK_MACRO_REATTACH = 0
+else
 export CLOCK_MACRO_REATTACH = 1
+endif
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
