@@ -169,7 +169,21 @@ Run b11 repaired the same routed layout with the options that the message names 
    slew at 0.5 ns            230      159
    detailed route              -        0
 
-Rounds 10 to 13 left 152 to 164 pins at or over the limits and were undone, each because it brought violations or lost a check that was met (setup -0.504 to -0.527 ns). The options are now in the flow for both revisions; revision A's ECO did not change with them (run a12 of ``runs/clock_tree_slew.rst``). The final clean build also moves clock loads across a macro to a net on their side, which moved 5 loads of revision B's tree.
+Rounds 10 to 13 left 152 to 164 pins at or over the limits and were undone, each because it brought violations or lost a check that was met (setup -0.504 to -0.527 ns). The options are now in the flow for both revisions; revision A's ECO did not change with them (run a12 of ``runs/clock_tree_slew.rst``). 
+The clean build of commit 351dfe3 also moved clock loads across a macro to a net of the same level on their side (``reattach_across_macros``, which cured revision A's two slew pins in run a14). On revision B it moved 5 loads, and the route stage's figures changed:
+
+.. code-block:: text
+
+   global route overflow 1789
+   global route: overflow 2434, setup WNS -0.774 ns, hold WNS 0.129 ns
+   detailed route call 1: 22 violations
+   detailed route call 2: 2 violations
+   detailed route call 3: 1 violations
+   [WARNING DRT-9910] 1 violations are left after 7 rounds; this call does not close the route.
+   violation type: Short  srcs: net:net23098 net:net25983  bbox = (1815.7800, 476.7800) - (1816.9300, 476.9200) on Layer met1
+   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+
+Setup at the gate was 1.6 ns better than b3's, but the short at the north-west corner of bank 6 stopped the stage, and that build was stopped. Revision B goes back to b3's tree (``CLOCK_MACRO_REATTACH`` = 0 for revision B in ``flow/flow.mk``), whose route is clean.
 
 Open
 ----

@@ -70,3 +70,24 @@ The build took 2,444 s and ended with exit status 2. Revision B's route stage ag
    SIGNOFF FAIL demura (not signed off): 27 passed; failed: clocks; open: electrical
 
 Setup is +0.277 ns (func) and +0.553 ns (shift) at ss, hold +0.089 ns at ff. IR drop is 0.036% and power 126.2 mW. Mode shift needed 26 hold delay cells. The own checks of revision A passed four-state reset and utilization (43.01%). The clock check failed its targets (clk_pix 5.651 to 6.485 ns at ss, mean 5.884, skew 0.835; clk_map mean 5.670 ns, 0.214 ns from clk_pix). The scan check reported chain 3 as ending after 1,326 flops: the Q of ``g_bank[5].u_port.address_row[2]`` reaches the next scan input through an inverter pair that repair added (``rebuffer2670``), which the checker does not follow. Whether the chain is whole there has not been traced; sign-off's equivalence and gate-level runs pass. Revision B's sign-off failed every layout check (6 passed), its own checks failed on the missing layout, the pin check passed on the placed layouts and failed on the final ones, and the netlist check passed. ``runs/signoff.csv`` holds the figures of this build.
+
+Build of commit 549f6fc
+-----------------------
+
+Built on a fresh machine (the earlier builds' folders were gone), with the ECO's fill removal of commit 1ccc457. Revision A's layout matched run a6 of ``runs/clock_tree_slew.rst``: first global route 256 tracks of overflow, 322 and +0.580 ns at the gate, one detailed-routing call to 0 violations, and the ECO left the same two clock-tree pins at the SDC's 0.5 ns. Revision B's layout matched run b3e of ``runs/revb_route.rst``: 1,694 and 1,960 tracks, -2.402 ns at the gate, two calls to 0 violations, and after the ECO 68 failing setup ends (-1.083 ns in the flow's extraction) and 185 pins over 0.5 ns. Sign-off of revision A had passed 18 groups and left electrical open (17 of 19 items) when the build was stopped, since runs a14 and b11, made from its layouts, had changed the flow.
+
+Build of commit 351dfe3
+-----------------------
+
+This build moved clock loads across macros on both revisions and let the ECO go on while its rounds gained. Revision A's layout matched run a14 (240 and 281 tracks, +0.601 ns at the gate, 0 violations, no slew miss at 0.5 ns after the ECO). Sign-off of revision A printed, before the build was stopped:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 390 s
+   PASS  slack        45 of 45 items passed, 401 s
+   PASS  clocks       16 of 16 items passed, 718 s
+   PASS  power        4 of 4 items passed, 790 s
+   PASS  gatesim      22 of 22 items passed, 872 s
+   PASS  ir           2 of 2 items passed, 896 s
+
+and every other group that had ended (design, size, bench, structure, grid, crossings, coverage, antenna, placement, equiv, macros, parasitics, corners, exceptions, constrained, sdc) passed; routing, mutants, rtl, lvs and drc had not ended. Revision B's route stage stopped on a short that three detailed-routing calls left (``runs/revb_route.rst``), so revision B had no layout, and the build was stopped to build again with revision B's tree as in run b3 (commit 02c9b98).
