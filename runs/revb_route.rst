@@ -185,6 +185,21 @@ The clean build of commit 351dfe3 also moved clock loads across a macro to a net
 
 Setup at the gate was 1.6 ns better than b3's, but the short at the north-west corner of bank 6 stopped the stage, and that build was stopped. Revision B goes back to b3's tree (``CLOCK_MACRO_REATTACH`` = 0 for revision B in ``flow/flow.mk``), whose route is clean.
 
+Run b13 took that build's tree stage of revision B through the route stage again with a fourth detailed-routing call (``DROUTE_CALLS=4`` on make's command line; folder ``build/exp/b13``, not kept), since the router's message said that a further call goes on from the wires. The fourth call ended with 0 violations, and the ECO (with the options of b11) gave:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -0.441, total -1.569, hold slack 0.060, pins at or over limits 476.
+   [INFO RCX-0911] Round 3 kept: setup slack -0.441, total -1.379, hold slack 0.061, pins at or over limits 404.
+
+   violations             before    after
+   setup                      10        7
+   slew at 0.44 ns          1286     1176
+   slew at 0.5 ns            415      353
+   detailed route              -        0
+
+Setup came within 0.44 ns on 7 ends (b11: -0.512 ns on 59 ends), but the pins over 0.5 ns more than doubled (353 against 159), and the ECO could not take them down in its crowded channels. It was not signed off. Neither layout closes revision B; b13 is the better start for setup, b11 for slew.
+
 Open
 ----
 

@@ -166,5 +166,15 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,960
      - 0
      - 754,774
+   * - :doc:`revb_route`, run b13
+     - 3
+     - B
+     - routed (4 calls), ECO
+     - -0.440 / +0.747
+     - -1.3
+     - +0.064
+     - 2,434
+     - 0
+     - 769,478
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
