@@ -176,5 +176,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 2,434
      - 0
      - 769,478
+   * - :doc:`signoff_clean_build`, build of 02c9b98
+     - 3
+     - A
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +0.651 / +1.761
+     - 0
+     - +0.069
+     - 281
+     - 0
+     - 787,778
+   * - :doc:`signoff_clean_build`, build of 02c9b98
+     - 3
+     - B
+     - routed, ECO, GDS, SIGNOFF OPEN
+     - -0.512 / +0.763
+     - -8.8
+     - +0.051
+     - 1,960
+     - 0
+     - 754,774
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.

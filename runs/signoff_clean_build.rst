@@ -91,3 +91,46 @@ This build moved clock loads across macros on both revisions and let the ECO go 
    PASS  ir           2 of 2 items passed, 896 s
 
 and every other group that had ended (design, size, bench, structure, grid, crossings, coverage, antenna, placement, equiv, macros, parasitics, corners, exceptions, constrained, sdc) passed; routing, mutants, rtl, lvs and drc had not ended. Revision B's route stage stopped on a short that three detailed-routing calls left (``runs/revb_route.rst``), so revision B had no layout, and the build was stopped to build again with revision B's tree as in run b3 (commit 02c9b98).
+
+Build of commit 02c9b98
+-----------------------
+
+``make signoff`` on a fresh clone with ``build/`` empty took 9,230 s and ended with exit status 2. Runs b13 and a CI run shared the 15 cores during parts of it, so the wall time is longer than the build alone needs (revision A's drc group took 2,868 s).
+
+Revision A routed as in run a14 and was signed off:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 348 s
+   PASS  slack        45 of 45 items passed, 358 s
+   PASS  clocks       16 of 16 items passed, 650 s
+   PASS  lvs          11 of 11 items passed, 1668 s
+   PASS  drc          3 of 3 items passed, 2868 s
+   SIGNOFF PASS demura: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Revision B routed as in run b11 (two detailed-routing calls to 0 violations, ECO to 59 setup ends and 159 slew pins in the flow's count):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 323 s
+           fail slew/func/ss_100C_1v60: 126 pins over; worst u_receiver.stage_data[19]$_DFFE_PP_/D 1.214 ns (at most 0.5), ...
+   OPEN  slack        44 of 45 items passed, 332 s
+           fail setup/func/ss_100C_1v60: -0.62533 ns (at least 0), u_reset_pix.sync_n$_DFF_PN0_/Q to u_decoder.g_lane[4].u_lane.u_clock_gate.u_cell/GATE; 35 of 30463 endpoints miss, by 4.325 ns in all
+   SIGNOFF OPEN demura_revb (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock group was not applicable in this build because the clone stood outside the project's folder, where the sign-off command finds no lock to compare; in the project's own checkout it compares the lock.
+
+The own checks passed scan shift on both revisions (eight chains, 10,609 of 10,609 scan flops, 301 bits checked on each of chains 1 to 7 and 300 on chain 0), four-state reset in RTL and netlist on both, and utilization (43.01 % for A, 47.73 % for B, at most 48 %). The clock check failed on both:
+
+.. code-block:: text
+
+   revision A, ss: func clk_pix register 10040 sinks, 5.670 to 6.816 ns, mean 6.040, skew 1.145
+                   clk_map 5.681 to 5.834 ns, mean 5.753; shift means differ by 0.287 ns
+   FAIL func: clock clk_map insertion delay 5.834 ns over 3.500 ns
+   FAIL func: clock clk_pix skew 1.145 ns over 0.625 ns
+   FAIL func: clock clk_pix insertion delay 6.816 ns over 3.500 ns
+   (the same in mode shift, and over the tt and ff targets; clk_pix skew 0.645 ns at tt)
+   revision B, ss: FAIL clk_pix insertion delay 6.375 ns over 3.500 ns, skew 0.766 ns over 0.625 ns,
+                   shift means 5.558 and 5.871 ns differ by 0.313 ns, over 0.300 ns
+
+The pin check passed on the placed and final layouts, the netlist check passed, and the strip's tables (``runs/revision_b_strip.rst``) were written. ``runs/signoff.csv`` holds the figures of this build.

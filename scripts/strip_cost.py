@@ -44,7 +44,7 @@ def clock_slacks(signoff, mode):
         fail(f"no setup slacks in {signoff}/timing/{mode}/{SLOW}/sta.tsv")
     result = {}
     for endpoint, slack in slacks:
-        clock = clock_of.get(endpoint.rsplit("/", 1)[0], "ports and macros")
+        clock = clock_of.get(endpoint.rsplit("/", 1)[0], "other ends (ports, macros, clock gates)")
         worst, total, count = result.get(clock, (None, 0.0, 0))
         worst = slack if worst is None else min(worst, slack)
         if slack < 0:

@@ -1,0 +1,199 @@
+Revision B: what the strip cost
+===============================
+
+Both revisions come from the clean build of commit 02c9b98 (``make signoff``, ``runs/signoff_clean_build.rst``): the same synthesized netlist, the same flow and settings, except where ``flow/flow.mk`` and ``tools/pnr.mk`` name revision B (its tree without the wire bound and without the moved clock loads, no slew repair on global routes, a higher gate for detailed routing). Setup, hold, wire, power and the verdict are the sign-off command's figures; overflow, route calls and cell counts are the layout tool's; utilization is the own check's.
+
+The tables below were written by ``scripts/strip_cost.py`` (``make strip-cost``, the last step of ``make signoff``) from that build and copied here unchanged. Endpoints are given the clock of the register that owns them; ends without a register clock (ports, macro pins and clock-gate enables) are counted apart.
+
+Setup at ss as WNS (ns) / TNS (ns) / failing ends, by clock, and hold at ff
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, clock
+     - Revision A
+     - Revision B
+   * - func, clk_map
+     - +1.920 / 0.000 / 0
+     - +1.324 / 0.000 / 0
+   * - func, clk_pix
+     - +0.893 / 0.000 / 0
+     - -0.342 / -3.207 / 32
+   * - func, other ends (ports, macros, clock gates)
+     - +0.684 / 0.000 / 0
+     - -0.625 / -1.118 / 3
+   * - shift, clk_map
+     - +2.795 / 0.000 / 0
+     - +3.503 / 0.000 / 0
+   * - shift, clk_pix
+     - +22.131 / 0.000 / 0
+     - +22.061 / 0.000 / 0
+   * - shift, other ends (ports, macros, clock gates)
+     - +4.093 / 0.000 / 0
+     - +0.507 / 0.000 / 0
+   * - func, hold WNS at ff
+     - +0.101
+     - +0.069
+   * - shift, hold WNS at ff
+     - +0.101
+     - +0.069
+
+Routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Global-route overflow, first route (tracks)
+     - 240
+     - 1694
+   * - Global-route overflow at the gate, after repair
+     - 281
+     - 1960
+   * - Setup WNS at the gate (ns)
+     - +0.601
+     - -2.402
+   * - Detailed-route calls: violations after each
+     - 0
+     - 8, 0
+   * - Detailed-route iterations
+     - 11
+     - 97
+   * - Router violations at sign-off
+     - 0
+     - 0
+   * - Wire length (um)
+     - 4,011,470
+     - 4,131,522
+   * - Vias
+     - 674,172
+     - 740,352
+
+Overflow of the first global route by region (tracks)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Revision A
+     - Revision B
+   * - total
+     - 240
+     - 1694
+   * - column
+     - 0
+     - 35
+   * - channel_N_west
+     - 0
+     - 56
+   * - channel_N_east
+     - 0
+     - 1
+   * - macro_row_0_west
+     - 10
+     - 62
+   * - macro_row_0_east
+     - 0
+     - 0
+   * - channel_A_west
+     - 226
+     - 950
+   * - channel_A_east
+     - 0
+     - 18
+   * - macro_row_1_west
+     - 3
+     - 152
+   * - macro_row_1_east
+     - 0
+     - 6
+   * - channel_B_west
+     - 1
+     - 299
+   * - channel_B_east
+     - 0
+     - 78
+   * - macro_row_2_west
+     - 0
+     - 4
+   * - macro_row_2_east
+     - 0
+     - 24
+   * - channel_S_west
+     - 0
+     - 9
+   * - channel_S_east
+     - 0
+     - 0
+
+Cells of the final layout by kind
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Revision A
+     - Revision B
+   * - logic
+     - 50876
+     - 48364
+   * - buffers
+     - 12288
+     - 12340
+   * - hold buffers
+     - 3180
+     - 2063
+   * - delay cells
+     - 71
+     - 52
+   * - clock tree
+     - 2317
+     - 2195
+   * - diodes
+     - 71
+     - 83
+   * - Standard-cell area (um2)
+     - 787,778
+     - 754,774
+   * - Utilization of the free area (own check, %)
+     - 43.01
+     - 47.73
+
+Clocks, power and verdict
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - clk_pix mean arrival at ss, func (ns)
+     - 6.040
+     - 5.871
+   * - clk_map mean arrival at ss, func (ns)
+     - 5.753
+     - 5.558
+   * - Clock skew (ns)
+     - 1.145
+     - 0.766
+   * - Power (mW)
+     - 125.82
+     - 126.35
+   * - IR drop (%)
+     - 0.036
+     - 0.037
+   * - Sign-off verdict
+     - PASS
+     - OPEN
+
+
+Where the strip cost
+--------------------
+
+Revision B gives up 51.995 um of the die's height: 19 rows of the core and 0.31 um of the north margin. The floorplan takes the 19 rows from channels N, A and B by their net counts (``flow/floorplan.tcl``), so channel S and the macro rows are the same in both revisions and the three upper channels are 13.6 to 24.4 um lower. The cells that lived there move into fewer rows: the placement densities of channels N east and A east rose from 0.88 and 0.71 to 0.98 and 0.92 (``runs/revb_route.rst``).
+
+The cost is routing. The first global route of revision B overflows by 1,694 tracks against 240, and 950 of them lie in the west of channel A, where the write buses, read returns and the line-control fan-out cross between the column and the west macros; channel B west adds 299 and the west half of the middle macro row 152. Detailed routing cleared that in two calls (97 iterations against 11), with 3 % more wire and 10 % more vias. The wires that went round the crowded gcells are the cost in timing: revision B misses setup by 0.625 ns on 35 ends, among them the reset branch into the clock gate of decode lane 4 and the line-control state fan-out to the write arbiter, and 126 pins exceed the 0.5 ns slew limit at ss; revision A meets both with 0.684 ns in hand.
+
+What the strip did not cost: power (126.35 against 125.82 mW), IR drop (0.037 against 0.036 %), hold (both above +0.069 ns at ff), and the clock trees, whose insertion delay is about the same (clk_pix 5.87 against 6.04 ns at ss) and whose skew is lower on revision B (0.766 against 1.145 ns by the sign-off command's figure), because its tree has no wire bound. Revision B has fewer hold buffers (2,063 against 3,180) and less standard-cell area (754,774 against 787,778 um2), which follows from its own flow settings (no slew repair on global routes, a tree without the wire bound) as much as from the strip; these runs do not separate the two. Utilization of the free area rises from 43.01 to 47.73 %, under the 48 % that the outline allows.
