@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B open: 778 tracks after placement and over 1,700 after the tree, and its route stage refuses detailed routing
+     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B: 1,694 tracks at its first global route, cleared by two detailed-routing calls to 0 violations; its setup (-0.625 ns) and slew (126 pins) at sign-off stay open, listed in ``signoff/pending`` (clean build of 02c9b98, ``runs/revb_route.rst``, ``runs/revision_b_strip.rst``)
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium
@@ -114,7 +114,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - Both outlines are globally routed with the first netlist before the floorplan is fixed.
      - Global route of both outlines.
-     - channels of at least 54 um in both outlines; revision B cut to its die-area goal (51.995 um); revision B's overflow after the tree open (fences and cut shares tried, met5 signal routing needs the top's agreement)
+     - channels of at least 54 um in both outlines; revision B cut to its die-area goal (51.995 um); revision B's overflow after the tree is cleared by detailed routing, and the timing it costs stays open (fences and cut shares tried, met5 signal routing needs the top's agreement; ``runs/revision_b_strip.rst``)
    * - R-6
      - Two write buses carry two words per clock, but nine lanes make 2.25.
      - medium
