@@ -5,6 +5,9 @@ source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 free_scan_ports
+if {[llength [info commands route_opt_settings]]} {
+  route_opt_settings
+}
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 

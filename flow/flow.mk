@@ -204,8 +204,8 @@ $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/route.tcl \
-	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl,\
-	  ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl $(PNR_HOOKS),\
+	  ROUTE_OPT_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
@@ -214,7 +214,7 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl $(PNR_HOOKS),\
 	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
-	  ECO_CAP_MARGIN ECO_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  ECO_CAP_MARGIN ECO_TOOL_ARGS ROUTE_OPT_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }

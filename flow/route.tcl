@@ -6,6 +6,10 @@ source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock_tree.tcl
 free_scan_ports
+# optimizer settings of the layout tool, where it has them (tools/)
+if {[llength [info commands route_opt_settings]]} {
+  route_opt_settings
+}
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 
