@@ -23,5 +23,15 @@ export REPAIR_TOOL_ARGS = -case_ports
 # -0.512 ns and 159 slew pins (run b11 of runs/revb_route.rst); revision A's ECO was unchanged (a12).
 export ECO_TOOL_ARGS = -more_rounds -all_gains
 
+# Optimizer settings of the route stage and the ECO (tools/pnr_hooks.tcl, route_opt_settings).
+# Revision B's repair on the global routes was taken back whole (RSZ-9930): it goes by the worst end,
+# the reset branch to a lane clock gate, and judged the target out of reach, and its log named the
+# setting that closes the ends within reach instead (RSZ-9945: 345 ends missed, some within reach).
+ifeq ($(REVISION),B)
+export ROUTE_OPT_TOOL_ARGS = -close_reachable 1
+else
+export ROUTE_OPT_TOOL_ARGS =
+endif
+
 # procedures that flow/ calls where the layout tool has a command of its own (tools/pnr_hooks.tcl)
 export PNR_HOOKS = tools/pnr_hooks.tcl

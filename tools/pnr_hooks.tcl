@@ -11,3 +11,12 @@ proc eco_repair_routed {rules slew_margin cap_margin setup_margin hold_margin ti
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
     -route_args [list -droute_time_limit $time_limit] {*}$::env(ECO_TOOL_ARGS)
 }
+
+# Settings of the layout tool's optimizer for the route stage and the ECO after it, from
+# ROUTE_OPT_TOOL_ARGS of tools/pnr.mk. The optimizer keeps them in the design.
+proc route_opt_settings {} {
+  if {[info exists ::env(ROUTE_OPT_TOOL_ARGS)] && $::env(ROUTE_OPT_TOOL_ARGS) ne ""} {
+    set_opt_config {*}$::env(ROUTE_OPT_TOOL_ARGS)
+    puts "optimizer settings: $::env(ROUTE_OPT_TOOL_ARGS)"
+  }
+}
