@@ -134,12 +134,14 @@ own-checks-revb:
 # A revision whose layout fails is still taken through sign-off, which then fails on its missing files.
 # The runs rewrite runs/signoff.csv, the figures that the record check holds later runs to.
 SIGNOFF_RECORD ?= --record
+# SIGNOFF_FLAGS=--release applies the sign-off command's release bars, under which an open item fails
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=1; \
-	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(REVB) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/$(REVB) || status=1; \
 	echo "=== own checks, revision A"; \
 	scripts/run_steps.sh check-scan check-xreset check-utilization check-clocks || status=1; \
 	echo "=== own checks, revision B"; \
