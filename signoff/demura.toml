@@ -2,6 +2,7 @@ include = "signoff/demura.limits.toml"
 design = "design.json"
 
 [vars]
+macros = "build/demura/macros"
 layout = "build/demura/final"
 
 [files]
@@ -57,12 +58,12 @@ output_ns = [0.0, 4.5]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/demura/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sram_monitor_pkg.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/demura/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[inserted]]
