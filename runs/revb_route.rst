@@ -200,7 +200,78 @@ Run b13 took that build's tree stage of revision B through the route stage again
 
 Setup came within 0.44 ns on 7 ends (b11: -0.512 ns on 59 ends), but the pins over 0.5 ns more than doubled (353 against 159), and the ECO could not take them down in its crowded channels. It was not signed off. Neither layout closes revision B; b13 is the better start for setup, b11 for slew.
 
+Repair that closes the ends within reach
+----------------------------------------
+
+The route stage's log of every run above had the same lines after its setup repair on the global routes:
+
+.. code-block:: text
+
+   [INFO RSZ-9930] The repair is taken back (WNS -4.058, TNS -311.5, area +5.4%): timed in full, it ended worse than it began.
+   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period would stay missed.
+   [INFO RSZ-9945] The repair goes by the worst end, so some of the 345 ends that miss may be within reach. set_opt_config -close_reachable 1 (PNR_CLOSE_REACHABLE) closes those, for area and time.
+
+The worst end is the reset branch to a lane clock gate, so the repair gave up on the other 344 ends because of one that it judged out of reach. Revision B now passes that setting to the layout tool for its route stage and ECO (``ROUTE_OPT_TOOL_ARGS`` in ``tools/pnr.mk``, through the hook ``route_opt_settings``). The runs below start from the tree stage of the clean build of 02c9b98 (b14, b15), from its placement (b18, whose tree stage builds the repeater lines) or from the tree stage of run b13 (b16, b17), on 6 threads; folders ``build/exp/b14`` to ``b18``, not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After setup repair on the global routes
+     - Gate line (overflow, setup WNS)
+     - Result
+   * - b14
+     - ``-close_reachable 1``
+     - 96 ends miss (345), TNS -26.1 ns (-129.2)
+     - 1,781, -2.456 ns
+     - one detailed-routing call to 0 violations; routed -1.995 ns on 31 ends, 144 slew pins; ECO to
+       -0.913 ns on 4 ends and 49 pins over 0.5 ns (flow's extraction)
+   * - b15
+     - b14 and ``-area_per_period 10``, which RSZ-9933 named
+     - 99 ends miss, worst -1.708 ns
+     - 3,182, -1.560 ns
+     - refused at the gate of 2,500 tracks: the cells that bought the slack crowded the channels, as in b8
+   * - b16
+     - b14 on b13's tree (clock loads moved across macros), 4 detailed-routing calls
+     - 1 end misses (197), worst -0.302 ns
+     - 3,104, -4.726 ns
+     - refused: hold repair then met 983 ends with only 344 buffers in packed rows (RSZ-9481), and the
+       shift-mode padding added 344 delay cells
+   * - b17
+     - b16 with the setting lifted for hold repair
+     -
+     -
+     - stopped during its route stage to free cores for b18 and the clean build
+   * - b18
+     - b14 with the reset branches built as repeater lines (``ENABLE_LINE_SPACING=400``, as b7)
+     - 153 ends miss, none came in (RSZ-9944)
+     - 2,208, -0.487 ns
+     - one detailed-routing call to 0 violations; routed -0.388 ns on 20 ends, 564 slew pins; ECO to
+       -0.384 ns on 20 ends (the decode lanes' ``value_step`` to ``product`` paths first) and 378 pins
+       over 0.5 ns
+
+The repeater lines of b18 took the reset branches off the list of failing ends again, as in b7, and setup at the gate went from -2.456 to -0.487 ns. But the setup repair on the global routes then found no end within reach (RSZ-9944), and the routed layout had 564 pins over 0.5 ns, which the ECO took only to 378 in 18 kept rounds. b14 is the better layout on both counts that sign-off judges (5 setup ends against 20 in the flow's extraction, 49 slew pins against 378), and the flow now builds revision B as b14 did: the setting of b14 on, the repeater lines off.
+
+Sign-off of b14's final layout (``signoff run signoff/demura_revb.toml --only slack,electrical -D layout=... -D macros=...``):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 509 s
+           fail slew/func/ss_100C_1v60: 51 pins over; worst load_slew91627/A 0.7483 ns (at most 0.5), load_slew91584/X 0.7477 ns (at most 0.5)
+   OPEN  slack        44 of 45 items passed, 510 s
+           fail setup/func/ss_100C_1v60: -0.8945 ns (at least 0), u_reset_pix.sync_n$_DFF_PN0_/Q to u_decoder.g_lane[1].u_lane.u_clock_gate.u_cell/GATE; 5 of 30463 endpoints miss, by 1.554 ns in all
+
+Against the clean build of 02c9b98 (-0.625 ns on 35 ends, 4.3 ns in all, 126 slew pins, worst 1.214 ns), the failing ends went from 35 to 5 and the slew pins from 126 to 51, while the worst end lost 0.27 ns. That end is still the reset branch into a lane clock gate: from ``u_reset_pix`` through a ``mux2_4``, 27 ``load_slew`` and ``rebuffer`` cells and an ``or3b_4`` to the gate of decode lane 1, 9.7 ns of data path against a gate clock 3.0 ns earlier than the synchronizer's.
+
+The 20 nets left over the limit in b14 (the layout tool's count) are of two kinds: five repeater chains of one to three ``buf_2`` and ``buf_4`` cells over 260 to 730 um of wire at the south edge (x = 630 to 1,020 um, y = 5 to 500 um), the map-data path from the receiver's input stage, and small gates (``nor2b_1``, ``a22oi_1``, ``nor3_1``) on 30 to 140 um nets in decode lane 4's packer in channel N west (x = 550 to 680 um, y = 1,500 to 1,530 um), where the rows are full.
+
+An own patch for the last slew pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` has its own patch (``mend_slew_violations``: a larger driver of the same family, or a ``clkbuf_8`` halfway to the loads, then an incremental global route and a detailed route of the touched nets) for a layout tool without an ECO command. A scratch run applied it after the tool's ECO on the routed layout of the clean build of 02c9b98 (159 pins over 0.5 ns by the flow's count). It changed 63 nets, and the detailed route of the patch in the crowded channels ended with 26 violations (24 shorts, 2 spacing) after 10 rounds; extraction then refused the layout (``RCX-0577, 36 faults``). It is not in the flow.
+
 Open
 ----
 
-Revision B keeps b3's floorplan, placement and route flow with the ECO of b11, the best of these runs. It misses setup by about 0.5 ns in the flow's extraction and has about 160 pins over 0.5 ns at ss. A fix needs more routing room in channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the strip's rows from channel N and the north margin rather than channels A and B, or a placement of the write arbiter and line control that shortens the fan-out across channel A. The final clean build's figures are in ``runs/signoff_clean_build.rst``.
+Revision B is built as run b14: b3's floorplan, placement and tree, the route stage and ECO with ``-close_reachable 1``. In the flow's extraction it misses setup by 0.913 ns on 4 ends and has 49 pins over 0.5 ns at ss; sign-off of the same layout found 5 ends (-0.8945 ns) and 51 pins. The worst ends are the reset branches from ``u_reset_pix`` to the decode lanes' clock gates, which the repeater lines meet (b7, b18) only at a cost of several hundred slew pins in the channels, and the line-control fan-out to the write arbiter. A fix needs more routing room in channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the strip's rows from channel N and the north margin rather than channels A and B, or a placement of the write arbiter and line control that shortens the fan-out across channel A. The clean build's figures are in ``runs/signoff_clean_build.rst``.
