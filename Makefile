@@ -133,9 +133,14 @@ own-checks-revb:
 # level, then the project's own checks
 # A revision whose layout fails is still taken through sign-off, which then fails on its missing files.
 # The runs rewrite runs/signoff.csv, the figures that the record check holds later runs to.
-SIGNOFF_RECORD ?= --record
-# SIGNOFF_FLAGS=--release applies the sign-off command's release bars, under which an open item fails
+# SIGNOFF_FLAGS=--release applies the sign-off command's release bars, under which an open item fails.
+# A release run compares its figures with runs/signoff.csv and may not write it, so it records nothing.
 SIGNOFF_FLAGS ?=
+ifeq ($(filter --release,$(SIGNOFF_FLAGS)),)
+SIGNOFF_RECORD ?= --record
+else
+SIGNOFF_RECORD ?=
+endif
 .PHONY: signoff
 signoff:
 	@status=0; \
