@@ -274,4 +274,4 @@ An own patch for the last slew pins
 Open
 ----
 
-Revision B is built as run b14: b3's floorplan, placement and tree, the route stage and ECO with ``-close_reachable 1``. In the flow's extraction it misses setup by 0.913 ns on 4 ends and has 49 pins over 0.5 ns at ss; sign-off of the same layout found 5 ends (-0.8945 ns) and 51 pins. The worst ends are the reset branches from ``u_reset_pix`` to the decode lanes' clock gates, which the repeater lines meet (b7, b18) only at a cost of several hundred slew pins in the channels, and the line-control fan-out to the write arbiter. A fix needs more routing room in channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the strip's rows from channel N and the north margin rather than channels A and B, or a placement of the write arbiter and line control that shortens the fan-out across channel A. The clean build's figures are in ``runs/signoff_clean_build.rst``.
+Revision B is built as run b14: b3's floorplan, placement and tree, the route stage and ECO with ``-close_reachable 1``. In the flow's extraction it misses setup by 0.913 ns on 4 ends and has 49 pins over 0.5 ns at ss; sign-off of the same layout found 5 ends (-0.8945 ns) and 51 pins. The worst ends are the reset branches from ``u_reset_pix`` to the decode lanes' clock gates, which the repeater lines meet (b7, b18) only at a cost of several hundred slew pins in the channels, and the line-control fan-out to the write arbiter. A fix needs more routing room in channels A and B than the strip leaves them, or fewer wires across them: a floorplan that takes the strip's rows from channel N and the north margin rather than channels A and B, or a placement of the write arbiter and line control that shortens the fan-out across channel A. The release build of commit 1fd7ced ran this flow and ended at 7 setup ends (-1.668 ns) and 84 slew pins at sign-off, since its detailed routing did not repeat b14's exactly (``runs/release_1_0.rst``).

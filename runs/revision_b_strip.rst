@@ -1,7 +1,7 @@
 Revision B: what the strip cost
 ===============================
 
-Both revisions come from the clean build of commit 02c9b98 (``make signoff``, ``runs/signoff_clean_build.rst``): the same synthesized netlist, the same flow and settings, except where ``flow/flow.mk`` and ``tools/pnr.mk`` name revision B (its tree without the wire bound and without the moved clock loads, no slew repair on global routes, a higher gate for detailed routing). Setup, hold, wire, power and the verdict are the sign-off command's figures; overflow, route calls and cell counts are the layout tool's; utilization is the own check's.
+Both revisions come from the release build of commit 1fd7ced (``make signoff``, ``runs/release_1_0.rst``): the same synthesized netlist, the same flow and settings, except where ``flow/flow.mk`` and ``tools/pnr.mk`` name revision B (its tree without the wire bound and without the moved clock loads, no slew repair on global routes, a higher gate for detailed routing, and setup repair that closes the ends within reach). Setup, hold, wire, power and the verdict are the sign-off command's figures; overflow, route calls and cell counts are the layout tool's; utilization is the own check's.
 
 The tables below were written by ``scripts/strip_cost.py`` (``make strip-cost``, the last step of ``make signoff``) from that build and copied here unchanged. Endpoints are given the clock of the register that owns them; ends without a register clock (ports, macro pins and clock-gate enables) are counted apart.
 
@@ -15,28 +15,28 @@ Setup at ss as WNS (ns) / TNS (ns) / failing ends, by clock, and hold at ff
      - Revision B
    * - func, clk_map
      - +1.920 / 0.000 / 0
-     - +1.324 / 0.000 / 0
+     - +1.215 / 0.000 / 0
    * - func, clk_pix
      - +0.893 / 0.000 / 0
-     - -0.342 / -3.207 / 32
+     - -0.493 / -0.600 / 5
    * - func, other ends (ports, macros, clock gates)
      - +0.684 / 0.000 / 0
-     - -0.625 / -1.118 / 3
+     - -1.668 / -2.173 / 2
    * - shift, clk_map
      - +2.795 / 0.000 / 0
-     - +3.503 / 0.000 / 0
+     - +3.410 / 0.000 / 0
    * - shift, clk_pix
      - +22.131 / 0.000 / 0
-     - +22.061 / 0.000 / 0
+     - +22.043 / 0.000 / 0
    * - shift, other ends (ports, macros, clock gates)
      - +4.093 / 0.000 / 0
-     - +0.507 / 0.000 / 0
+     - -0.746 / -1.049 / 2
    * - func, hold WNS at ff
      - +0.101
-     - +0.069
+     - +0.079
    * - shift, hold WNS at ff
      - +0.101
-     - +0.069
+     - +0.079
 
 Routing
 
@@ -51,25 +51,25 @@ Routing
      - 1694
    * - Global-route overflow at the gate, after repair
      - 281
-     - 1960
+     - 1781
    * - Setup WNS at the gate (ns)
      - +0.601
-     - -2.402
+     - -2.456
    * - Detailed-route calls: violations after each
      - 0
-     - 8, 0
+     - 0
    * - Detailed-route iterations
      - 11
-     - 97
+     - 41
    * - Router violations at sign-off
      - 0
      - 0
    * - Wire length (um)
      - 4,011,470
-     - 4,131,522
+     - 4,109,885
    * - Vias
      - 674,172
-     - 740,352
+     - 724,060
 
 Overflow of the first global route by region (tracks)
 
@@ -138,25 +138,25 @@ Cells of the final layout by kind
      - Revision B
    * - logic
      - 50876
-     - 48364
+     - 48359
    * - buffers
      - 12288
-     - 12340
+     - 12315
    * - hold buffers
      - 3180
-     - 2063
+     - 2033
    * - delay cells
      - 71
-     - 52
+     - 53
    * - clock tree
      - 2317
      - 2195
    * - diodes
      - 71
-     - 83
+     - 86
    * - Standard-cell area (um2)
      - 787,778
-     - 754,774
+     - 754,700
    * - Utilization of the free area (own check, %)
      - 43.01
      - 47.73
@@ -171,29 +171,28 @@ Clocks, power and verdict
      - Revision B
    * - clk_pix mean arrival at ss, func (ns)
      - 6.040
-     - 5.871
+     - 5.866
    * - clk_map mean arrival at ss, func (ns)
      - 5.753
-     - 5.558
+     - 5.495
    * - Clock skew (ns)
      - 1.145
-     - 0.766
+     - 0.762
    * - Power (mW)
      - 125.82
-     - 126.35
+     - 126.36
    * - IR drop (%)
      - 0.036
      - 0.037
    * - Sign-off verdict
      - PASS
-     - OPEN
-
+     - FAIL
 
 Where the strip cost
 --------------------
 
 Revision B gives up 51.995 um of the die's height: 19 rows of the core and 0.31 um of the north margin. The floorplan takes the 19 rows from channels N, A and B by their net counts (``flow/floorplan.tcl``), so channel S and the macro rows are the same in both revisions and the three upper channels are 13.6 to 24.4 um lower. The cells that lived there move into fewer rows: the placement densities of channels N east and A east rose from 0.88 and 0.71 to 0.98 and 0.92 (``runs/revb_route.rst``).
 
-The cost is routing. The first global route of revision B overflows by 1,694 tracks against 240, and 950 of them lie in the west of channel A, where the write buses, read returns and the line-control fan-out cross between the column and the west macros; channel B west adds 299 and the west half of the middle macro row 152. Detailed routing cleared that in two calls (97 iterations against 11), with 3 % more wire and 10 % more vias. The wires that went round the crowded gcells are the cost in timing: revision B misses setup by 0.625 ns on 35 ends, among them the reset branch into the clock gate of decode lane 4 and the line-control state fan-out to the write arbiter, and 126 pins exceed the 0.5 ns slew limit at ss; revision A meets both with 0.684 ns in hand.
+The cost is routing. The first global route of revision B overflows by 1,694 tracks against 240, and 950 of them lie in the west of channel A, where the write buses, read returns and the line-control fan-out cross between the column and the west macros; channel B west adds 299 and the west half of the middle macro row 152. Detailed routing cleared that in one call (41 iterations against 11), with 2.5 % more wire and 7 % more vias. The wires that went round the crowded gcells are the cost in timing: revision B misses setup by 1.668 ns on 7 ends in mode func, worst the reset branch into the clock gate of decode lane 1, then the line-control state fan-out to the write arbiter and the decode lanes' own paths (5 clk_pix ends, -0.493 ns), and by 0.746 ns on 2 reset ends in mode shift; 84 pins exceed the 0.5 ns slew limit at ss. One net into two LUT macros (``net6570``, ``din0[5]``) breaks the met4 side-area antenna rule at sign-off (830.4 against 400), where the layout tool's own check reads 0 on the same database (``runs/release_1_0.rst``). Revision A meets all of these with 0.684 ns of setup in hand.
 
-What the strip did not cost: power (126.35 against 125.82 mW), IR drop (0.037 against 0.036 %), hold (both above +0.069 ns at ff), and the clock trees, whose insertion delay is about the same (clk_pix 5.87 against 6.04 ns at ss) and whose skew is lower on revision B (0.766 against 1.145 ns by the sign-off command's figure), because its tree has no wire bound. Revision B has fewer hold buffers (2,063 against 3,180) and less standard-cell area (754,774 against 787,778 um2), which follows from its own flow settings (no slew repair on global routes, a tree without the wire bound) as much as from the strip; these runs do not separate the two. Utilization of the free area rises from 43.01 to 47.73 %, under the 48 % that the outline allows.
+What the strip did not cost: power (126.36 against 125.82 mW), IR drop (0.037 against 0.036 %), hold (+0.079 against +0.101 ns at ff), and the clock trees, whose insertion delay is about the same (clk_pix 5.87 against 6.04 ns at ss) and whose skew is lower on revision B (0.762 against 1.145 ns by the sign-off command's figure), because its tree has no wire bound. Revision B has fewer hold buffers (2,033 against 3,180) and less standard-cell area (754,700 against 787,778 um2), which follows from its own flow settings (no slew repair on global routes, a tree without the wire bound) as much as from the strip; these runs do not separate the two. Utilization of the free area rises from 43.01 to 47.73 %, under the 48 % that the outline allows.

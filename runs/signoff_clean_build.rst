@@ -134,3 +134,8 @@ The own checks passed scan shift on both revisions (eight chains, 10,609 of 10,6
                    shift means 5.558 and 5.871 ns differ by 0.313 ns, over 0.300 ns
 
 The pin check passed on the placed and final layouts, the netlist check passed, and the strip's tables (``runs/revision_b_strip.rst``) were written. ``runs/signoff.csv`` holds the figures of this build.
+
+Build of commit 1fd7ced
+-----------------------
+
+This build is the release run, recorded in ``runs/release_1_0.rst``. Revision A's final layout was the same file as in the build of 02c9b98 and passed the release bars. Revision B, built with the route stage and ECO of run b14, routed to 0 violations and ended ``SIGNOFF FAIL demura_revb``: 7 setup ends (-1.668 ns) and 84 slew pins at ss, against b14's 5 and 51, because its detailed routing did not repeat b14's exactly, and one antenna violation into two LUT macros, which sign-off checked for the first time with the SRAM inputs' gate areas.
