@@ -266,7 +266,7 @@ Each check was run once on an input broken on purpose. None of these inputs is k
 Pins of revision B
 ------------------
 
-Revision B must keep revision A's pins, with the north pins moved down along with the north edge. ``make check-pins`` compares one stage of the two revisions with ``scripts/check_pins.py``. ``PIN_STAGE`` names the stage (``place`` by default, or ``final``), and the layouts read are ``build/demura/PIN_STAGE`` and ``build/demura_revb/PIN_STAGE``. The placement stage writes ``demura_placed.def`` and every later stage ``demura.def``. The target is not part of ``make own-checks``, because revision B has no final layout yet.
+Revision B must keep revision A's pins, with the north pins moved down along with the north edge. ``make check-pins`` compares one stage of the two revisions with ``scripts/check_pins.py``. ``PIN_STAGE`` names the stage (``place`` by default, or ``final``), and the layouts read are ``build/demura/PIN_STAGE`` and ``build/demura_revb/PIN_STAGE``. The placement stage writes ``demura_placed.def`` and every later stage ``demura.def``. ``make signoff`` runs it on the placed and the final layouts, after the own checks of both revisions, and CI runs it on the placed layouts.
 
 Each pin is put on the die edge that its shapes touch in its own DEF. A west, east or south pin of B must equal A's in net, direction, use, placement status, orientation, layers, shapes and position. A north pin is held to the same rule, except that its y must be lower by exactly the strip, which is the die height of A less that of B. The north pins must also keep A's order from west to east. Both revisions must have the same set of pin names, the same die width and the same lower-left die corner. Distances are printed in um from the DEF's ``UNITS``, and every difference is printed on a line of its own.
 
@@ -292,16 +292,16 @@ VDD and VSS have their pins on the met5 straps inside the die. Only their net, d
    * - global route, ``demura.def``
      - pass, strip 51.680 um
    * - final, ``demura.def``
-     - fail, ``build/demura_revb/final/demura.def: No such file or directory``
+     - pass, strip 51.995 um (clean build of commit 1fd7ced, ``runs/release_1_0.rst``)
 
-The placed layout of revision B comes from a floorplan with the strip of 51.68 um in :doc:`plan`. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
+The table's first three rows come from a floorplan with an earlier strip of 51.68 um; the clean build of commit 1fd7ced passed on the placed and final layouts with the strip of 51.995 um in :doc:`plan`, with the same pin counts on every edge. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
 
 Netlist of revision B
 ---------------------
 
 Revision B must be laid out from revision A's synthesized netlist, unchanged. The floorplan stage of each revision records the netlist it read in ``RUN_DIR/floorplan/netlist.sha256``, as a ``sha256sum`` line (hash and path). ``make check-netlist-source`` runs ``scripts/check_netlist_source.py``, which hashes ``build/demura/synth/demura.v`` and fails unless B's recorded hash equals that hash and equals A's recorded hash. A missing netlist or record fails, and so does a record that is not exactly one ``sha256sum`` line.
 
-The flow does not write these records yet, so the target now fails with ``No such file or directory`` for both. The script was run on records made with ``sha256sum build/demura/synth/demura.v``, and passed.
+The floorplan stage writes these records. In the clean build of commit 1fd7ced the synthesized netlist and both records held the hash ``1c03c14e08e4...d773f5``, and the check passed (``NETLIST SOURCE PASS``).
 
 Faults of the revision checks
 -----------------------------
