@@ -145,7 +145,7 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: floorplan place groute cts route eco FORCE
+.PHONY: floorplan place groute cts route eco antenna FORCE
 FORCE:
 
 floorplan: $(RUN_DIR)/floorplan/demura.odb
@@ -154,6 +154,7 @@ groute: $(RUN_DIR)/groute/demura.odb
 cts: $(RUN_DIR)/cts/demura.odb
 route: $(RUN_DIR)/route/demura.odb
 eco: $(RUN_DIR)/eco/demura.odb
+antenna: $(RUN_DIR)/antenna/demura.odb
 final: $(FINAL_DIR)/demura.gds
 
 # run-time copies of the SRAM views
@@ -220,13 +221,42 @@ $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	@cat $(@D)/eco.rpt
 
-# final layout
-# FINAL_STAGE names the routed stage whose layout becomes the final one. The ECO now mends only the
-# failing ends, and took revision A's 27 slew misses after routing to 0 (run F1).
-FINAL_STAGE ?= eco
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(SRAM_MASTERS)))
+
+# antenna stage: OpenROAD's checker judges the ECO's DEF, the layout tool puts a diode beside each gate
+# pin that it fails and routes them (flow/antenna.tcl), and the checker judges the result, which must be
+# clean. The layout tool's own check passed a net that this checker fails (runs/revb_antenna.rst).
+ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+ANTENNA_DIODE_OFFSET = 3
+ANTENNA_CHECK_THREADS = 4
+OPENROAD ?= openroad
+$(RUN_DIR)/antenna/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/eco/demura.odb $(RUN_DIR)/eco/demura.def $(RUN_DIR)/eco/demura.spef $(SDC_FILE) \
+	  flow/setup.tcl flow/antenna.tcl flow/antenna_check.tcl $(GDS_LEF_FILES) $(PNR_HOOKS),\
+	  ANTENNA_DIODE ANTENNA_DIODE_OFFSET DROUTE_TIME_LIMIT $(FLOORPLAN_SETTINGS))
+
+$(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
+	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(RUN_DIR)/eco/demura.def ANTENNA_REPORT=$(@D)/check_eco.rpt \
+	  $(OPENROAD) -no_splash -no_init -threads $(ANTENNA_CHECK_THREADS) -exit flow/antenna_check.tcl > $(@D)/check_eco.log 2>&1 || \
+	  { tail -20 $(@D)/check_eco.log; rm -f $@; exit 1; }
+	@grep '^antenna violations:' $(@D)/check_eco.log
+	STAGE_DIR=$(@D) ANTENNA_REPORT=$(@D)/check_eco.rpt ANTENNA_DIODE=$(ANTENNA_DIODE) \
+	  ANTENNA_DIODE_OFFSET=$(ANTENNA_DIODE_OFFSET) $(PNR) flow/antenna.tcl > $(@D)/antenna.log 2>&1 || \
+	  { tail -20 $(@D)/antenna.log; rm -f $@; exit 1; }
+	@cat $(@D)/antenna.rpt
+	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(@D)/demura.def ANTENNA_REPORT=$(@D)/check.rpt \
+	  $(OPENROAD) -no_splash -no_init -threads $(ANTENNA_CHECK_THREADS) -exit flow/antenna_check.tcl > $(@D)/check.log 2>&1 || \
+	  { tail -20 $(@D)/check.log; rm -f $@; exit 1; }
+	@grep '^antenna violations:' $(@D)/check.log
+	@grep -q '^antenna violations: 0 nets, 0 pins$$' $(@D)/check.log || \
+	  { echo "antenna violations left on $(@D)/demura.def ($(@D)/check.rpt)"; rm -f $@; exit 1; }
+
+# final layout
+# FINAL_STAGE names the routed stage whose layout becomes the final one: the antenna stage, after the
+# ECO, which mends only the failing ends and took revision A's 27 slew misses after routing to 0 (run F1).
+FINAL_STAGE ?= antenna
 GDS_CELL_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/,$(addsuffix .gds,$(SRAM_MASTERS)))
 
@@ -258,7 +288,6 @@ report-modes: $(FINAL_DIR)/demura.gds
 	done
 
 # picture of the placed layout
-OPENROAD ?= openroad
 
 .PHONY: layout_image layout_image_final
 layout_image: $(RUN_DIR)/place/demura.odb

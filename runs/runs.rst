@@ -229,12 +229,22 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
    * - :doc:`release_1_0`, build of 1fd7ced
      - 3
      - B
-     - routed, ECO, GDS, SIGNOFF OPEN
+     - routed, ECO, GDS, SIGNOFF FAIL (one antenna net; setup and slew open)
      - -1.749 / +0.764
      - -5.5
      - +0.054
      - 1,781
      - 0
      - 754,700
+   * - :doc:`revb_antenna`, on the ECO layout of that build
+     - 3
+     - B
+     - antenna stage (2 diodes), GDS; sign-off antenna PASS, slack and electrical OPEN
+     - -1.668 at sign-off / not reported
+     - -2.8 at sign-off
+     - not reported
+     - 1,781 (not rerun)
+     - 0
+     - 754,700 and 2 diodes
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
