@@ -220,6 +220,7 @@ $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; rm -f $@; exit 1; }
 	@cat $(@D)/eco.rpt
+	@touch $@
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -252,6 +253,8 @@ $(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
 	@grep '^antenna violations:' $(@D)/check.log
 	@grep -q '^antenna violations: 0 nets, 0 pins$$' $(@D)/check.log || \
 	  { echo "antenna violations left on $(@D)/demura.def ($(@D)/check.rpt)"; rm -f $@; exit 1; }
+	@# a stage that passes its input on copies it with its date, older than the stamp
+	@touch $@
 
 # final layout
 # FINAL_STAGE names the routed stage whose layout becomes the final one: the antenna stage, after the
