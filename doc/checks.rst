@@ -292,16 +292,16 @@ VDD and VSS have their pins on the met5 straps inside the die. Only their net, d
    * - global route, ``demura.def``
      - pass, strip 51.680 um
    * - final, ``demura.def``
-     - pass, strip 51.995 um (clean build of commit 1fd7ced, ``runs/release_1_0.rst``)
+     - pass, strip 51.995 um (clean builds of commits 1fd7ced and a692541, ``runs/release_1_0.rst``)
 
-The table's first three rows come from a floorplan with an earlier strip of 51.68 um; the clean build of commit 1fd7ced passed on the placed and final layouts with the strip of 51.995 um in :doc:`plan`, with the same pin counts on every edge. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
+The table's first three rows come from a floorplan with an earlier strip of 51.68 um; the clean builds of commits 1fd7ced and a692541 passed on the placed and final layouts with the strip of 51.995 um in :doc:`plan`, with the same pin counts on every edge. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
 
 Netlist of revision B
 ---------------------
 
 Revision B must be laid out from revision A's synthesized netlist, unchanged. The floorplan stage of each revision records the netlist it read in ``RUN_DIR/floorplan/netlist.sha256``, as a ``sha256sum`` line (hash and path). ``make check-netlist-source`` runs ``scripts/check_netlist_source.py``, which hashes ``build/demura/synth/demura.v`` and fails unless B's recorded hash equals that hash and equals A's recorded hash. A missing netlist or record fails, and so does a record that is not exactly one ``sha256sum`` line.
 
-The floorplan stage writes these records. In the clean build of commit 1fd7ced the synthesized netlist and both records held the hash ``1c03c14e08e4...d773f5``, and the check passed (``NETLIST SOURCE PASS``).
+The floorplan stage writes these records. In the clean builds of commits 1fd7ced and a692541 the synthesized netlist and both records held the hash ``1c03c14e08e4...d773f5``, and the check passed (``NETLIST SOURCE PASS``).
 
 Faults of the revision checks
 -----------------------------
@@ -332,3 +332,8 @@ Each input below was made from the placed layout of revision B or from the recor
    * - ``check-netlist-source``
      - B's record replaced by a line of text
      - ``FAIL ...: not a sha256sum line: garbage``
+
+Antenna stage
+-------------
+
+The antenna stage of the layout flow (``make antenna``, ``flow/antenna.tcl``) is not a sign-off check, but it gates the final layout. OpenROAD's ``check_antennas`` (``flow/antenna_check.tcl``) judges the ECO's DEF and then the stage's own DEF, with the LEF files that the GDS merge and sign-off read, and prints ``antenna violations: N nets, M pins``. The stage fails unless the second line reads ``0 nets, 0 pins``, fails on any routing violation after the diodes, and stops on any line of the checker's report that is not a net, pin, layer or ratio line. Both were seen to fail (``runs/revb_antenna.rst``): the gate's pattern rejects the check's line on revision B's ECO layout of commit 1fd7ced (``1 nets, 2 pins``), and the stage given a report with one extra line stopped with ``unread line`` and exit status 1.

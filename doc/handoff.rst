@@ -109,7 +109,7 @@ The tolerance of 30 ps is about four times the largest difference seen on revisi
 Results on revision A
 ---------------------
 
-The release build of commit 1fd7ced ran ``make handoff`` on both revisions, and every check passed on both (``runs/release_1_0.rst``). The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
+The release builds of commits 1fd7ced and a692541 ran ``make handoff`` on both revisions, and every check passed on both, with the same figures (``runs/release_1_0.rst``). The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
 
 .. list-table::
    :header-rows: 1

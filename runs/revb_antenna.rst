@@ -62,6 +62,8 @@ The build folders of the 1fd7ced release build were copied, and ``make antenna``
            fail slew/func/ss_100C_1v60: 84 pins over; worst g_bank[3].u_port.hold_data[24]$_DFFE_PP_/D 1.215 ns (at most 0.5)
    OPEN  slack        43 of 45 items passed, 326 s
            fail setup/func/ss_100C_1v60: -1.6679 ns (at least 0), u_reset_pix.sync_n$_DFF_PN0_/Q to u_decoder.g_lane[1].u_lane.u_clock_gate.u_cell/GATE; 7 of 30463 endpoints miss, by 2.773 ns in all
+   PASS  lvs          11 of 11 items passed, 1407 s
+   PASS  drc          3 of 3 items passed, 2604 s
 
 The diodes moved no setup or slew figure: both are those of the release build (``runs/release_1_0.rst``), and both stay open (``signoff/pending``).
 

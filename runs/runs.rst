@@ -246,5 +246,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,781 (not rerun)
      - 0
      - 754,700 and 2 diodes
+   * - :doc:`release_1_0`, build of a692541
+     - 3
+     - A
+     - routed, ECO, antenna stage (no diode), GDS, SIGNOFF PASS
+     - +0.651 / +1.761
+     - 0
+     - +0.069
+     - 281
+     - 0
+     - 787,778
+   * - :doc:`release_1_0`, build of a692541
+     - 3
+     - B
+     - routed, ECO, antenna stage (2 diodes), GDS, SIGNOFF OPEN (setup and slew)
+     - -0.913 / +0.154
+     - -1.8
+     - +0.058
+     - 1,781
+     - 0
+     - 755,353
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
