@@ -95,7 +95,17 @@ Revision A, ``signoff run signoff/demura.toml -j 8 --release --out build/signoff
 
 The record group held this run's figures to ``runs/signoff.csv`` as the ``make signoff`` run above had written it, and all 20 passed.
 
-``signoff run signoff/demura_revb.toml --release`` was not run for this record. Its slack and electrical items are open, and the release bars fail an open item, so the run could not pass; the ``--record`` run above is revision B's sign-off of this build.
+Revision B, ``signoff run signoff/demura_revb.toml -j 8 --release --out build/signoff/demura_revb_release`` on the same build, with ``signoff/pending`` and ``runs/signoff.csv`` of commit 868bad2 (reasons and figures of this build), 2,703 s:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 463 s
+   FAIL  slack        44 of 45 items passed, 484 s
+   PASS  drc          3 of 3 items passed, 2703 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL demura_revb (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the two open items fail, as expected; every other group passed, and the record group held the figures to those of the ``--record`` run.
 
 Own checks
 ----------
@@ -160,7 +170,7 @@ What stays open
 ---------------
 
 - Revision B's setup at ss in mode func (``demura_revb:slack``) and slew at ss (``demura_revb:electrical``), listed in ``signoff/pending`` with the runs that tried them. Release 1.0 waits for them.
-- The release bars at demura_revb were not applied.
+- Revision B fails the release bars on its two open items (setup and slew).
 - The clock insertion-delay targets of the own check, on both revisions (``check-clocks`` in ``signoff/pending``).
 - Revision B's detailed routing does not repeat exactly at a fixed thread count, and its ECO then takes another course: -0.895 ns and 51 slew pins in this build against -1.668 ns and 84 in the build of 1fd7ced, from the same databases up to global route. Revision A's layout repeats.
 - The rtl group of both levels compared 314 (A) and 305 (B) of 32,427 points by 20,000 random cycles, not by proof (the first named are ``g_color[0].u_lane.product[10]`` to ``[12]``); the group passed with that note.
