@@ -33,5 +33,16 @@ else
 export ROUTE_OPT_TOOL_ARGS =
 endif
 
+# Options of the setup repair on the global routes (flow/route.tcl). On revision B with the reset
+# synchronizer clocked early, the repair kept 4,546 resized cells (4,024 up), most on paths that met
+# (RSZ-9969 names -few_cells for failing paths alone), and the overflow after it rose from 1,645 to
+# 3,088 tracks, past the gate of detailed routing, where the release build's repair had been taken back
+# whole and left 1,781.
+ifeq ($(REVISION),B)
+export ROUTE_REPAIR_TOOL_ARGS = -few_cells
+else
+export ROUTE_REPAIR_TOOL_ARGS =
+endif
+
 # procedures that flow/ calls where the layout tool has a command of its own (tools/pnr_hooks.tcl)
 export PNR_HOOKS = tools/pnr_hooks.tcl
