@@ -247,3 +247,98 @@ proc reattach_across_macros {} {
   }
   return $moved
 }
+
+# Useful skew for the pixel-domain reset synchronizer. The tree builder clocks it at a leaf like any
+# register, about 6.0 ns after the clock pin at ss, while the decode-lane clock gates whose enables it
+# feeds are clocked high in the tree, 2.3 to 3.3 ns after the pin: each reset branch to a clock gate
+# enable loses that 3 ns of skew. On revision B's release build of a692541 the branch to lane 1 missed
+# setup by 0.895 ns this way, while removal at the reset pins that the synchronizer drives held 0.27 ns
+# at ff. Each register whose name matches pattern is moved onto a buffer of its own beside it, fed
+# from the tree net whose driver's arrival (slow corner, placement parasitics) is about advance ns
+# before the register's own clock arrival, nearest the register among such nets of the register's own
+# tree, so that no clock gate stands between the clock pin and the register. Hold repair that
+# follows pads the removal checks that the earlier launch cuts. Returns the count of registers moved.
+# clock root of a net of the tree builder, leaf nets included, or {} for other nets
+proc tree_net_root {name} {
+  if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+(?:_\d+)*(?:__f)?)_(.+)$} $name -> root]} {
+    return $root
+  }
+  return {}
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc advance_register_clocks {pattern advance buffer_master} {
+  set block [ord::get_db_block]
+  set moved 0
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      error "advance_register_clocks: [$inst getName] has no connected clock pin"
+    }
+    set own_net [$clock_iterm getNet]
+    # only nets of the register's own tree: a net below a clock gate stops while the gate is shut
+    set own_root [tree_net_root [$own_net getName]]
+    if {$own_root eq ""} {
+      error "advance_register_clocks: [$inst getName] is not on a net of the tree builder"
+    }
+    set clock_pin [iterm_pin $clock_iterm]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    # the new buffer's own delay at ss, about that of a clkbuf_4 with one load
+    set target [expr {$arrival - $advance - 0.25}]
+    lassign [$inst getLocation] x0 y0
+    set best ""
+    set best_distance 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq $own_net || \
+          [tree_net_root [$net getName]] ne $own_root} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set driver_arrival [get_property [iterm_pin $driver] arrival_max_rise]
+      if {$driver_arrival eq "INF" || abs($driver_arrival - $target) > 0.3} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_arrival $driver_arrival
+      }
+    }
+    if {$best eq ""} {
+      error "advance_register_clocks: no tree net arrives within 0.3 ns of $target ns for [$inst getName]"
+    }
+    set name "early_clock$moved"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts [format "register %s clocked from %s (driver at %.3f ns, %.0f um away), %.3f ns at its own leaf" \
+      [$inst getName] [$best getName] $best_arrival [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $arrival]
+    incr moved
+  }
+  global_connect
+  return $moved
+}

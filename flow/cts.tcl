@@ -30,6 +30,12 @@ report_clock_skew > $::env(STAGE_DIR)/clock_skew_tree.rpt
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+# reset synchronizer clocked ahead of the leaves that its clock gate enables are timed against
+if {$::env(EARLY_CLOCK_ADVANCE) > 0} {
+  puts "registers clocked early [advance_register_clocks $::env(EARLY_CLOCK_REGISTERS) $::env(EARLY_CLOCK_ADVANCE) $::env(EARLY_CLOCK_BUFFER)]"
+  detailed_placement
+}
+
 # reset branches to the clock gate enables
 estimate_parasitics -placement
 puts "clock gate enable taps [tap_gate_enables sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_8]"

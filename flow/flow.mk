@@ -71,6 +71,16 @@ export CLOCK_MACRO_REATTACH = 0
 else
 export CLOCK_MACRO_REATTACH = 1
 endif
+# Registers clocked ahead of the leaves by EARLY_CLOCK_ADVANCE ns at ss (0: none), each from a buffer of
+# its own (flow/clock_tree.tcl): the pixel-domain reset synchronizer, whose branches to the clock gate
+# enables lose the gates' early clock. Revision A met those branches with its tree and keeps it.
+export EARLY_CLOCK_REGISTERS = u_reset_pix.sync_n*
+export EARLY_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
+ifeq ($(REVISION),B)
+export EARLY_CLOCK_ADVANCE = 2.0
+else
+export EARLY_CLOCK_ADVANCE = 0
+endif
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SETUP_SLACK_MARGIN = 0.1
@@ -135,7 +145,8 @@ FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEI
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING CLOCK_MACRO_REATTACH
+  HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING CLOCK_MACRO_REATTACH \
+  EARLY_CLOCK_REGISTERS EARLY_CLOCK_BUFFER EARLY_CLOCK_ADVANCE
 
 # A stage reruns only when the hash of its inputs changes: the stamp is rewritten only then, so its
 # date moves only then.
@@ -206,7 +217,7 @@ $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/route.tcl \
 	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl $(PNR_HOOKS),\
-	  ROUTE_OPT_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }

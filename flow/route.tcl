@@ -31,7 +31,7 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
   repair_design {*}$::env(REPAIR_TOOL_ARGS)
 }
 if {$::env(ROUTE_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ROUTE_REPAIR_TOOL_ARGS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts "delay cells for hold in mode shift [pad_shift_hold $::env(HOLD_SLACK_MARGIN) -global_routing]"
