@@ -56,6 +56,9 @@ CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_NAMES ?= clk_pix clk_map
 CLOCK_SKEW_PCT ?= 5
 CLOCK_SHIFT_MATCH_MAX ?= 0.3
+# registers that the layout clocks ahead of the tree by design (EARLY_CLOCK_REGISTERS of flow/flow.mk):
+# reported apart, and left out of skew and insertion delay
+CLOCK_EARLY_SINKS ?= $(if $(filter-out 0,$(EARLY_CLOCK_ADVANCE)),$(EARLY_CLOCK_REGISTERS))
 
 # maximum insertion delay in ns, for every clock at one corner unless CLOCK_INSERTION_MAX_<clock>_<corner> is set
 CLOCK_INSERTION_MAX_ss_100C_1v60 ?= 3.5
@@ -73,7 +76,7 @@ check-clocks:
 	  if [ -n "$$spef" ] && [ ! -f "$$spef" ]; then echo "FAIL $$spef is missing"; status=1; continue; fi; \
 	  DEF=$(DEF) SPEF=$$spef FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CORNER=$$corner \
 	    CLOCK_SKEW_PCT=$(CLOCK_SKEW_PCT) CLOCK_INSERTION_MAX="$(strip $(CLOCK_INSERTION_LIMITS))" \
-	    CLOCK_SHIFT_MATCH_MAX=$(CLOCK_SHIFT_MATCH_MAX) REPORT=$(CHECK_DIR)/clocks/$$corner.rpt \
+	    CLOCK_SHIFT_MATCH_MAX=$(CLOCK_SHIFT_MATCH_MAX) CLOCK_EARLY_SINKS='$(CLOCK_EARLY_SINKS)' REPORT=$(CHECK_DIR)/clocks/$$corner.rpt \
 	    $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_clocks.tcl \
 	    > $(CHECK_DIR)/clocks/$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/clocks/$$corner.rpt 2>/dev/null || tail -5 $(CHECK_DIR)/clocks/$$corner.log; \

@@ -176,6 +176,7 @@ foreach {mode sdc} $modes {
   # edge that closes it.
   array unset arrivals
   set unclocked {}
+  set early_found [dict create]
   foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
@@ -184,7 +185,14 @@ foreach {mode sdc} $modes {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    set kind [expr {[info exists macros([get_full_name [get_cells -of_objects $pin]])] ? "macro" : "register"}]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set kind [expr {[info exists macros($cell_name)] ? "macro" : "register"}]
+    foreach pattern $::env(CLOCK_EARLY_SINKS) {
+      if {[string match $pattern $cell_name]} {
+        set kind early
+        dict incr early_found $pattern
+      }
+    }
     foreach clock $clocks {
       lappend arrivals([get_name $clock],$kind) [list $early $late [get_full_name $pin]]
     }
@@ -227,6 +235,13 @@ foreach {mode sdc} $modes {
     }
     report_line "  earliest [lindex $earliest 2]"
     report_line "  latest   [lindex $latest 2]"
+    # registers clocked ahead of the tree by design stand apart from the skew and insertion figures
+    if {[info exists arrivals($clock,early)]} {
+      foreach item $arrivals($clock,early) {
+        report_line [format "  early by design: %s at %.3f to %.3f ns, %.3f ns before the earliest sink" \
+          [lindex $item 2] [lindex $item 0] [lindex $item 1] [expr {[lindex $earliest 0] - [lindex $item 0]}]]
+      }
+    }
     dict set mean_insertion $mode $clock $mean
 
     # targets
@@ -244,6 +259,11 @@ foreach {mode sdc} $modes {
     }
   }
 
+  foreach pattern $::env(CLOCK_EARLY_SINKS) {
+    if {![dict exists $early_found $pattern]} {
+      add_failure "$mode: no register clock pin matches the early sink '$pattern'"
+    }
+  }
   foreach pin [lrange $unclocked 0 4] {
     report_line "  no clock at $pin ($mode)"
   }
