@@ -125,6 +125,8 @@ export DROUTE_TIME_LIMIT = 2400
 # detailed routing calls at most, each from the wires of the last (revision B's first call ended
 # with 5 shorts after 20 rounds, and the router's message says that a further call may close them)
 export DROUTE_CALLS = 3
+# rounds of rip-up and reroute of the nets at the violations that the calls leave (flow/route.tcl)
+export DROUTE_RIPUP_ROUNDS = 3
 
 # ECO on the routed layout
 # Hold is padded to a smaller margin than before routing, because each buffer added here reroutes its nets.
@@ -217,7 +219,7 @@ $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/route.tcl \
 	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl $(PNR_HOOKS),\
-	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
