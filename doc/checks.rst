@@ -20,7 +20,7 @@ The sign-off command judges most of the block. Four short checks of the project 
      - the layout keeps the planned utilization of the scan-inserted netlist
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
-     - at each corner and in modes func and shift, the clock pins of every register and macro lie within the skew and insertion delay bounds of their clock, the two clocks match in shift, and the SPEF annotates every routed net
+     - at each corner and in modes func and shift, the clock pins of every register and macro lie within the skew and insertion delay bounds of their clock, the two clocks match in shift, and the SPEF annotates every routed net; registers clocked early by design (``CLOCK_EARLY_SINKS``, revision B's reset synchronizer) are listed apart with their lead and left out of skew and insertion delay, and a pattern there that matches no register fails
 
 The SDC sets no slew limit on the clock path, so no check of clock slew is made here.
 
@@ -63,6 +63,9 @@ Variables
    * - ``CLOCK_SHIFT_MATCH_MAX``
      - 0.3
      - allowed difference between the mean insertion delays of clk_pix and clk_map in mode shift, in ns
+   * - ``CLOCK_EARLY_SINKS``
+     - ``EARLY_CLOCK_REGISTERS`` where ``EARLY_CLOCK_ADVANCE`` is not 0 (revision B: ``u_reset_pix.sync_n*``), else empty
+     - instance name patterns of registers clocked ahead of the tree by design, reported apart
    * - ``UTILIZATION_TOLERANCE``
      - 0.5
      - allowed distance from ``CORE_UTILIZATION``, in percentage points
@@ -262,6 +265,9 @@ Each check was run once on an input broken on purpose. None of these inputs is k
    * - ``check-clocks``
      - ``CLOCK_INSERTION_MAX_tt_025C_1v80`` left empty
      - ``FAIL func: clock clk_pix has no insertion delay limit at tt_025C_1v80``, and the same in shift
+   * - ``check-clocks``
+     - ``CLOCK_EARLY_SINKS='u_no_such_register*'`` on revision B's final layout and ss SPEF of the release build of a692541
+     - ``FAIL func: no register clock pin matches the early sink 'u_no_such_register*'``, and the same in shift; with ``u_reset_pix.sync_n*`` the register was listed as ``early by design`` and left out of the figures
 
 Pins of revision B
 ------------------

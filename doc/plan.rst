@@ -56,6 +56,7 @@ The registers of one decode lane do not lie together. The body of a lane fills o
 2. The tree builder clusters sinks by distance alone, so a few of its nets join a driver on one side of a macro row to a load on the other, and their wires go round the macro (met1 to met4 are blocked over it). Each such load moves to the nearest net of the same tree level and clock root whose driver reaches it without crossing a macro (``reattach_across_macros``, 7 loads on revision A in run a14). Revision B keeps its tree without the move: with it, its route ended with a short after three detailed-routing calls (``runs/revb_route.rst``).
 3. clk_map is then delayed ahead of its root, by ``clkbuf_4`` cells beside it, until its mean arrival at ss is within ``CLOCK_MATCH_LIMIT`` (0.15 ns) of clk_pix's. In mode func this costs nothing, because the map port budgets follow the mean arrival of clk_map. In mode shift, where one source drives both pins, it lets the crossings between the trees meet hold without padding. Repair would size, move or remove cells put in by hand, so these cells are marked dont_touch once they are wired.
 4. Each clock gate enable takes the reset (the lanes are clocked while in reset), and repair would hang that input at the end of the reset net's buffer chains, about 20 stages from the synchronizer. Each enable's reset input is therefore moved to a branch of its own from the reset driver before repair.
+5. On revision B the pixel-domain reset synchronizer (``u_reset_pix.sync_n``) is clocked ahead of the leaves. The tree builder clocks it at a leaf like any register, about 6.0 ns after the pin at ss, while the decode-lane clock gates whose enables it feeds are clocked high in the tree, 2.3 to 3.3 ns after the pin, so every reset branch to a gate enable loses about 3 ns of skew before its wire; on revision B's narrower channels the branch to lane 1 was the worst path. Its clock pin moves to a ``clkbuf_4`` of its own beside it, fed from the nearest ungated clk_pix tree net whose driver arrives about ``EARLY_CLOCK_ADVANCE`` (2.0 ns) earlier at ss (``advance_register_clocks``). The removal checks at the reset pins that it drives lose the same lead at ff (about 0.7 ns), and hold repair pads those that need it. Only nets of the synchronizer's own ungated tree are candidates, so no clock gate stands between the pin and the register. The own clock check lists the register apart, as early by design, and leaves it out of the skew and insertion figures. Revision A met these branches with its tree and is built without the move.
 
 Structures that copy each clock gate to the groups of registers it drives, with a root at each clock pin and a trunk to the centre of the loads, came within about 1 ns of the target below but lost 3 to 6 ns of setup at global route, on the enable and reset paths into the copies and on the longer top-level clock nets. They are recorded in ``runs/clock_structure.rst`` and are not used. Buffering every clock wire over 600 um after the tree (``repair_clock_nets``) put chains of plain buffers into some branches and spread clk_pix over 3.65 ns at ss, so slow clock nets are left to the ECO stage, which sizes their drivers.
 

@@ -266,5 +266,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,781
      - 0
      - 755,353
+   * - :doc:`revb_reset_skew`, run r1
+     - 3
+     - B
+     - global route after the tree, propagated clocks (gate refused)
+     - -1.210 / +1.523
+     - -22.9
+     - +0.121
+     - 3,088
+     - not run
+     - not reported
+   * - :doc:`revb_reset_skew`, run r3 (flow of f2000b4)
+     - 3
+     - B
+     - routed, ECO, GDS
+     - +0.021 / +1.023
+     - 0
+     - +0.055
+     - 1,843
+     - 0
+     - 757,286
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
