@@ -151,6 +151,22 @@ Every timing item passed: setup at ss in both modes with 0.218 ns in hand, hold 
      - 0
      - 1
 
+A whole run, ``signoff run signoff/demura_revb.toml -j 8`` on r3's final layout with the pending list of 34c1bc4 (without ``--record``; 2,831 s, most of it in drc):
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 19 items passed, 369 s
+   PASS  slack        45 of 45 items passed, 379 s
+   PASS  lvs          11 of 11 items passed, 1674 s
+   PASS  drc          3 of 3 items passed, 2831 s
+   FAIL  record       18 of 20 items passed, 0 s
+           fail excepted_endpoints: 2360, recorded as 2350 (within 0.02)
+           fail setup_slack_ns: 0.21823, recorded as -0.8945 (within 0.25)
+   figures: ... cell_area_um2=7.5729e+05 wire_length_um=4.0982e+06 power_mw=126.28 period_ns=12.5 setup_slack_ns=0.21823 hold_slack_ns=0.086665 ...
+   SIGNOFF FAIL demura_revb (not signed off): 27 passed; failed: record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The other 24 groups passed as well (design, size, bench, structure, grid, crossings, coverage, placement, antenna, equiv, parasitics, macros, corners, exceptions, clocks, constrained, sdc, gatesim, power, ir, routing, mutants, rtl, goals). The record group compares with ``runs/signoff.csv``, which holds the release build of a692541: setup slack changed from -0.8945 to +0.218 ns and the excepted endpoints from 2,350 to 2,360, so the record must be written again by the next ``make signoff`` of a clean build, which has not been run to its end yet.
+
 The own clock check on r3's final layout and sign-off's parasitics (``make check-clocks REVISION=B``), at ss in mode func:
 
 .. code-block:: text
