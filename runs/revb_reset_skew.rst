@@ -195,6 +195,46 @@ A trial stage between the ECO and the antenna stage mended, on r3's ECO layout, 
 
 so it was not kept, and the stage is not in the flow. Slew on revision B stays open: the pins left are on nets that go round full rows in the channels, where a larger cell or a new buffer finds no room near its net.
 
+Slew repair on the global routes again (run r4)
+-----------------------------------------------
+
+Revision B's route stage makes no slew repair on its global routes, since that repair had cost 7.9 ns on a decode-lane path with the tree of the time. With the synchronizer clocked early and setup met at global route in r3, run r4 repeated r3's route stage from r3's tree with ``ROUTE_REPAIR_DESIGN = 1`` on the command line (so ``repair_design`` ran before and after the setup repair), at 4 threads in the experiment's build folder. The route log of r4 against r3's:
+
+.. code-block:: text
+
+   route stage of r4
+   [INFO RSZ-0034] Found 118 slew violations.
+   [INFO RSZ-0038] Inserted 947 buffers in 907 nets.
+   [INFO RSZ-0039] Resized 882 instances.
+   [INFO RSZ-0094] Found 225 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 3384 buffers.
+   [INFO LPN-0116] The worst path runs from u_decoder.g_lane\[2\].u_lane.payload\[123\]$_DFFE_PP_/CLK to u_decoder.g_lane\[2\].u_lane.term\[0\]\[13\]$_DFFE_PP_/D, with slack -3.596.
+   [INFO RSZ-0034] Found 245 slew violations.
+   [INFO RSZ-0038] Inserted 994 buffers in 975 nets.
+   global route: overflow 29215, setup WNS -4.388 ns, hold WNS 0.091 ns
+   Error: route.tcl, 63 global route is not ready for detailed routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers of the slew repair
+     - Setup ends failing after the setup repair
+     - Overflow after the repairs (tracks)
+     - Setup WNS at global route (ns)
+   * - r3 (no slew repair)
+     - 0
+     - 0 (``-few_cells``)
+     - 1,843
+     - -0.073
+   * - r4 (slew repair before and after)
+     - 947, then 994
+     - 225
+     - 29,215
+     - -4.388
+
+The buffers of the first repair go onto the detoured global routes in the crowded channels, the incremental route then detours the lane paths further, setup falls by about 3.5 ns, and the second repair's buffers take the overflow from 2,592 to 29,215 tracks. The stage stopped itself at its gate after 263 s, as the flow means it to, and r3's route stage was put back in the experiment's folder. The cause is the same as that of the first finding: in revision B's channels a repair on global routes buys buffers for detours that the next route takes away. The flow is unchanged.
+
 Open
 ----
 
