@@ -286,5 +286,15 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,843
      - 0
      - 757,286
+   * - :doc:`revb_reset_skew`, run r4 (r3 with slew repair on the global routes)
+     - 3
+     - B
+     - global route after the tree, propagated clocks (gate refused)
+     - -4.388 / +0.933
+     - -813.5 (clk_pix)
+     - +0.091
+     - 29,215
+     - not run
+     - 798,307
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
