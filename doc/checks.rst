@@ -298,16 +298,16 @@ VDD and VSS have their pins on the met5 straps inside the die. Only their net, d
    * - global route, ``demura.def``
      - pass, strip 51.680 um
    * - final, ``demura.def``
-     - pass, strip 51.995 um (clean builds of commits 1fd7ced and a692541, ``runs/release_1_0.rst``)
+     - pass, strip 51.995 um (clean builds of commits 1fd7ced, a692541 and 4a9a433, ``runs/release_1_0.rst``)
 
-The table's first three rows come from a floorplan with an earlier strip of 51.68 um; the clean builds of commits 1fd7ced and a692541 passed on the placed and final layouts with the strip of 51.995 um in :doc:`plan`, with the same pin counts on every edge. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
+The table's first three rows come from a floorplan with an earlier strip of 51.68 um; the clean builds of commits 1fd7ced, a692541 and 4a9a433 passed on the placed and final layouts with the strip of 51.995 um in :doc:`plan`, with the same pin counts on every edge. The check reads the strip from the two die areas, so it holds any strip as long as the north pins follow it.
 
 Netlist of revision B
 ---------------------
 
 Revision B must be laid out from revision A's synthesized netlist, unchanged. The floorplan stage of each revision records the netlist it read in ``RUN_DIR/floorplan/netlist.sha256``, as a ``sha256sum`` line (hash and path). ``make check-netlist-source`` runs ``scripts/check_netlist_source.py``, which hashes ``build/demura/synth/demura.v`` and fails unless B's recorded hash equals that hash and equals A's recorded hash. A missing netlist or record fails, and so does a record that is not exactly one ``sha256sum`` line.
 
-The floorplan stage writes these records. In the clean builds of commits 1fd7ced and a692541 the synthesized netlist and both records held the hash ``1c03c14e08e4...d773f5``, and the check passed (``NETLIST SOURCE PASS``).
+The floorplan stage writes these records. In the clean builds of commits 1fd7ced, a692541 and 4a9a433 the synthesized netlist and both records held the hash ``1c03c14e08e4...d773f5``, and the check passed (``NETLIST SOURCE PASS``).
 
 Faults of the revision checks
 -----------------------------

@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B: 1,694 tracks at its first global route, cleared by detailed routing to 0 violations; its setup (-0.895 ns on 5 ends in mode func) and slew (51 pins at ss) at sign-off were open in that build; with the reset synchronizer clocked early and the route stage's rip-up (flow of f2000b4, run r3 of ``runs/revb_reset_skew.rst``) setup and hold pass at sign-off, and slew (51 pins at ss) and one SRAM output's capacitance stay open, listed in ``signoff/pending``; the antenna stage puts diodes at the two LUT pins that sign-off's antenna check failed in the build of 1fd7ced (release build of a692541, ``runs/release_1_0.rst``, ``runs/revb_antenna.rst``, ``runs/revb_route.rst``, ``runs/revision_b_strip.rst``)
+     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B: 1,694 tracks at its first global route, cleared by detailed routing to 0 violations; its setup (-0.895 ns on 5 ends in mode func) and slew (51 pins at ss) at sign-off were open in that build; with the reset synchronizer clocked early and the route stage's rip-up (flow of f2000b4, run r3 of ``runs/revb_reset_skew.rst``, and the release build of 4a9a433 with the same layout, ``runs/release_1_0.rst``) setup and hold pass at sign-off, and slew (51 pins at ss) and one SRAM output's capacitance stay open, listed in ``signoff/pending``; the antenna stage puts diodes at the two LUT pins that sign-off's antenna check failed in the build of 1fd7ced (release build of a692541, ``runs/release_1_0.rst``, ``runs/revb_antenna.rst``, ``runs/revb_route.rst``, ``runs/revision_b_strip.rst``)
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium

@@ -109,7 +109,7 @@ The tolerance of 30 ps is about four times the largest difference seen on revisi
 Results on revision A
 ---------------------
 
-The release builds of commits 1fd7ced and a692541 ran ``make handoff`` on both revisions, and every check passed on both, with the same figures (``runs/release_1_0.rst``). The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
+The release builds of commits 1fd7ced, a692541 and 4a9a433 ran ``make handoff`` on both revisions, and every check passed on both (``runs/release_1_0.rst``); revision A's figures were the same in all three, and revision B's layout of 4a9a433 gave 8.4, 7.4 and 3.3 ps as its largest arc differences at ss, tt and ff. The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
 
 .. list-table::
    :header-rows: 1
