@@ -209,6 +209,7 @@ if {[file exists $drc_file]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read [set handle [open $drc_file]]]]
   close $handle
 }
+set unrouted [unrouted_nets]
 set after [violation_counts]
 read_mode shift
 set shift_hold_after [sta::endpoint_violation_count min]
@@ -228,12 +229,13 @@ foreach kind [list setup hold "slew at $count_limit ns" capacitance antenna \
 }
 puts $summary [format "%-20s %8d %8d" "hold in mode shift" $shift_hold_before $shift_hold_after]
 puts $summary [format "%-20s %8s %8d" "detailed route" - $drc_count]
+puts $summary [format "%-20s %8s %8d" "unrouted nets" - [llength $unrouted]]
 
 # A patch that leaves more violations of any kind than it found, or any routing violation, is dropped,
 # and the routed layout goes on as it was: on one layout the legalizer moved an input buffer 803 um
 # and the patch broke setup and slew. Slew against the limit less the margin may rise where the
 # count against the SDC's limit does not.
-set worse [expr {$drc_count > 0 || $shift_hold_after > $shift_hold_before}]
+set worse [expr {$drc_count > 0 || [llength $unrouted] > 0 || $shift_hold_after > $shift_hold_before}]
 foreach index {0 1 3 4 5} {
   if {[lindex $after $index] > [lindex $before $index]} {
     set worse 1

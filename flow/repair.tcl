@@ -222,3 +222,19 @@ proc buffer_enable_lines {master spacing} {
   }
   return $count
 }
+
+# Signal nets with pins on more than one cell or port that carry no wire. A rip-up round of the router
+# can end with 0 violations and leave the nets that it took up without wires (15 nets in the slew patch
+# trial of runs/revb_slew_patch.rst), so each routing stage counts them.
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}

@@ -139,16 +139,7 @@ set drc_file $::env(STAGE_DIR)/drc.rpt
 drt::check_drc -output_file $drc_file
 set antenna_count [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 
-# nets with pins on more than one cell or port that carry no wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+set unrouted [unrouted_nets]
 
 extract_parasitics -ext_model_file $platform_rules
 write_spef $::env(STAGE_DIR)/demura.spef
@@ -179,6 +170,11 @@ puts $summary "slew violations $slew_count, capacitance violations $capacitance_
 puts $summary "hold endpoints in mode shift $shift_hold_count"
 puts $summary "unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"
 close $summary
+
+# A routed layout with router violations or unrouted nets goes no further.
+if {$drc_count > 0 || [llength $unrouted] > 0} {
+  error "routed layout has $drc_count router violations and [llength $unrouted] unrouted nets ($::env(STAGE_DIR)/route.rpt)"
+}
 
 write_db $::env(STAGE_DIR)/demura.odb
 write_def $::env(STAGE_DIR)/demura.def
