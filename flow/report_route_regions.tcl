@@ -1,4 +1,5 @@
-# Global-route overflow by region of the core, and cell counts by kind, of one revision's final layout.
+# Global-route overflow by region of the core, cell density by region, and cell counts by kind, of one
+# revision's final layout.
 # Written for the comparison of the two revisions (scripts/strip_cost.py). Reads RUN_DIR/final and the
 # route stage's congestion reports; writes REPORT as tab-separated lines.
 set block_db $::env(RUN_DIR)/final/demura.odb
@@ -46,6 +47,36 @@ foreach report {congestion congestion_repaired} {
     set name [lindex $region 0]
     puts $out "overflow\t$report\t$name\t[expr {[dict exists $sums $name] ? [dict get $sums $name] : 0}]"
   }
+}
+
+# cell density by region: the area of the cells whose centre lies in the region (taps included; fill,
+# decap and macros left out) over the region's row area. Sites that fill and decap hold are the only
+# room that a patch of the routed layout has.
+proc overlap {a0 a1 b0 b1} {
+  return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
+}
+foreach region $regions {
+  lassign $region name x0 y0 x1 y1
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([overlap $x0 $x1 [$box xMin] [$box xMax]]) * \
+      [overlap $y0 $y1 [$box yMin] [$box yMax]]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {__(decap|fill)_} $master] || [string match FILLER_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
+    }
+  }
+  puts $out [format "density\t%s\t%.0f\t%.0f" $name [expr {$row_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]
 }
 
 # cells by kind: the clock tree (drivers of clock nets), hold buffers (named so by repair), delay cells,

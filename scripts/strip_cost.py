@@ -74,15 +74,20 @@ def route_figures(build):
 def regions(build):
     overflow = {}
     cells = {}
+    density = {}
     for line in read(Path(build) / "final" / "regions.tsv").splitlines():
         fields = line.split("\t")
         if fields[0] == "overflow":
             overflow[(fields[1], fields[2])] = int(fields[3])
         elif fields[0] == "cells":
             cells[fields[1]] = int(fields[2])
+        elif fields[0] == "density" and len(fields) == 4:
+            density[fields[1]] = (float(fields[2]), float(fields[3]))
         else:
             fail(f"{build}/final/regions.tsv: line not understood: {line}")
-    return overflow, cells
+    if not density:
+        fail(f"{build}/final/regions.tsv has no density lines")
+    return overflow, cells, density
 
 
 def utilization(build):
@@ -156,6 +161,18 @@ def main(argv):
     for name in names:
         rows.append([name] + [str(region[rev][0].get(("congestion", name), "missing")) for rev in "AB"])
     out.append("Overflow of the first global route by region (tracks)\n")
+    out.append(table(["Region", "Revision A", "Revision B"], rows))
+
+    rows = []
+    for name in region["A"][2]:
+        cells = [name]
+        for rev in "AB":
+            if name not in region[rev][2]:
+                fail(f"region {name} is missing from revision {rev}'s regions.tsv")
+            row_area, cell_area = region[rev][2][name]
+            cells.append(f"{cell_area / row_area:.3f}" if row_area > 0 else "no rows")
+        rows.append(cells)
+    out.append("Cell density of the final layout by region (cell area over row area; fill and decap left out)\n")
     out.append(table(["Region", "Revision A", "Revision B"], rows))
 
     rows = []
