@@ -316,5 +316,15 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,843
      - 0
      - 757,286
+   * - :doc:`revb_slew_patch`, trial 2 (a buffer in a free site on 225 nets after the ECO of 4a9a433)
+     - 3
+     - B
+     - slew patch routed with rip-up, not kept (101 nets without a free site)
+     - not measured
+     - not measured
+     - not measured
+     - not reported
+     - 116
+     - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
