@@ -326,5 +326,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - not reported
      - 116
      - not reported
+   * - :doc:`revb_slew_patch`, p4 (column held to 66 % during global placement)
+     - 3
+     - B
+     - global route after the tree (gate refused)
+     - -1.395 (worst)
+     - not reported
+     - not reported
+     - 2,906
+     - not run
+     - not reported
+   * - :doc:`revb_slew_patch`, p5 (p4 with 20 % slew and load margins in the repair after the tree)
+     - 3
+     - B
+     - routed and ECO, not kept (106 pins over 0.5 ns by the flow)
+     - -0.030 / +1.470
+     - -0.030
+     - +0.065
+     - 1,952
+     - 0
+     - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
