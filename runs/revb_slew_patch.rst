@@ -85,7 +85,7 @@ The map of free sites (fill and decap removed) in 100 um squares shows no room a
    channel_A_east      0.759      0.943
    channel_S_west      0.721      0.827
 
-Revision B's channels are 13.6 to 24.4 um lower than A's and keep the logic that sits beside the macros, while the column is held to 0.60 during global placement (``COLUMN_MAX_DENSITY``). At 0.85 to 0.98 the rest of the rows is split into gaps narrower than a ``buf_4``. The slew misses are where that logic drives 50 to 250 um of detoured wire with small cells, and no cell can be added or grown there without moving others, which the earlier patch with rip-up did with worse results. Room in the channels has to come from placement: less logic in them, or cells kept small there by a density cap, with the column taking more. A trial of the column held to 70 % (b9 of ``runs/revb_route.rst``) was refused at the gate of detailed routing with an older tree; a new one would have to meet setup and the gate with the present flow.
+Revision B's channels are 13.6 to 24.4 um lower than A's and keep the logic that sits beside the macros, while the column is held to 0.60 during global placement (``COLUMN_MAX_DENSITY``). At 0.85 to 0.98 the rest of the rows is split into gaps narrower than a ``buf_4``. The slew misses are where that logic drives 50 to 250 um of detoured wire with small cells, and no cell can be added or grown there without moving others, which the earlier patch with rip-up did with worse results. What fills them, by cell area in revision B's channels (the final layout, fill and decap left out): decode-lane registers and cells named for them 31 %, unnamed logic cells 26 %, repair buffers 16 %, the receiver 7 %, the rest of the decoder 6 %, bank ports 4 %, the clock tree 3 %. Both revisions keep most of the decode lanes' named cell area in the channels (148,000 of 206,000 um2 on revision A, 133,000 on revision B): the plan's column holds at most 60 % and the rest spreads out, and on revision B the same spill meets channels 13.6 to 24.4 um lower. Room in the channels has to come from placement: less logic in them, or cells kept small there by a density cap, with the column taking more. A trial of the column held to 70 % (b9 of ``runs/revb_route.rst``) was refused at the gate of detailed routing with an older tree; a new one would have to meet setup and the gate with the present flow.
 
 Two placement trials
 --------------------
