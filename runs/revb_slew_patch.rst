@@ -85,7 +85,7 @@ The map of free sites (fill and decap removed) in 100 um squares shows no room a
    channel_A_east      0.759      0.943
    channel_S_west      0.721      0.827
 
-Revision B's channels are 13.6 to 24.4 um lower than A's and keep the logic that sits beside the macros, while the column is held to 0.60 during global placement (``COLUMN_MAX_DENSITY``). At 0.85 to 0.98 the rest of the rows is split into gaps narrower than a ``buf_4``. The slew misses are where that logic drives 50 to 250 um of detoured wire with small cells, and no cell can be added or grown there without moving others, which the earlier patch with rip-up did with worse results. What fills them, by cell area in revision B's channels (the final layout, fill and decap left out): decode-lane registers and cells named for them 31 %, unnamed logic cells 26 %, repair buffers 16 %, the receiver 7 %, the rest of the decoder 6 %, bank ports 4 %, the clock tree 3 %. Both revisions keep most of the decode lanes' named cell area in the channels (148,000 of 206,000 um2 on revision A, 133,000 on revision B): the plan's column holds at most 60 % and the rest spreads out, and on revision B the same spill meets channels 13.6 to 24.4 um lower. Room in the channels has to come from placement: less logic in them, or cells kept small there by a density cap, with the column taking more. A trial of the column held to 70 % (b9 of ``runs/revb_route.rst``) was refused at the gate of detailed routing with an older tree; a new one would have to meet setup and the gate with the present flow.
+Revision B's channels are 13.6 to 24.4 um lower than A's and take what the column, held to 0.60 during global placement (``COLUMN_MAX_DENSITY``), does not hold. At 0.85 to 0.98 the rest of the rows is split into gaps narrower than a ``buf_4``. The slew misses are where that logic drives 50 to 250 um of detoured wire with small cells, and no cell can be added or grown there without moving others, which the earlier patch with rip-up did with worse results. What fills them, by cell area in revision B's channels (the final layout, fill and decap left out): decode-lane registers and cells named for them 31 %, unnamed logic cells 26 %, repair buffers 16 %, the receiver 7 %, the rest of the decoder 6 %, bank ports 4 %, the clock tree 3 %. Both revisions keep most of the decode lanes' named cell area in the channels (148,000 of 206,000 um2 on revision A, 133,000 on revision B): the plan's column holds at most 60 % and the rest spreads out, and on revision B the same spill meets channels 13.6 to 24.4 um lower. Room in the channels has to come from placement: less logic in them, or cells kept small there by a density cap, with the column taking more. A trial of the column held to 70 % (b9 of ``runs/revb_route.rst``) was refused at the gate of detailed routing with an older tree; a new one would have to meet setup and the gate with the present flow.
 
 Two placement trials
 --------------------
@@ -95,7 +95,7 @@ Two runs of revision B from its floorplan to the ECO then tried to give the chan
 - p4, the column held to 66 % during global placement (``COLUMN_MAX_DENSITY``, 60 % in the flow). Placement ended with the column at 0.640 and the channels 2 to 7 points lower (channel A west 0.746 against 0.782, channel S west 0.734 against 0.802), with clk_pix at +0.532 ns against +0.777 ns. The global route was refused at the gate: ``global route: overflow 2906, setup WNS -1.395 ns`` against 1,843 and -0.073 ns in the release build.
 - p5, p4 with the repair after the tree kept 20 % from the slew and load limits (``-slew_margin 20 -cap_margin 20`` added to its ``repair_design`` calls). It passed the gate (1,952 tracks, +0.097 ns) and routed in two calls (292, then 0 violations), but the repair had put its cells back into the channels: after routing the channels held 0.76 to 0.99 of their rows again (channel N east 0.990, channel A east 0.943) and the column 0.676. The routed layout had 187 pins over 0.5 ns (128 in the release build), and the ECO left 106 (41), one setup end at -0.030 ns and one SRAM output over its load limit.
 
-Neither was kept. The channels fill to what the rows hold whatever the placement leaves there, because the repairs put their buffers beside the macro pins and registers that they serve.
+Neither was kept. The channels fill to what the rows hold whatever the placement leaves there, because the repairs put their buffers beside the cells that they serve, and those stand in the channels.
 
 What changed in the flow
 ------------------------
