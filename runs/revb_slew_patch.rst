@@ -68,7 +68,7 @@ The second trial mapped the free sites of every row (cells, hard blockages and m
 
 The legalizer found the SRAM output's buffer no site nearer than 130 um. The third rip-up round ended with 0 violations and left the 15 nets that it took up without wires; the antenna repair on that layout and its route then ended at 116 violations.
 
-Of the 32 nets behind sign-off's 50 pins, 12 got a buffer (all long nets) and 20 found no free site within 15 um of any of their points: all 12 short ones, among them the worst four (``g_bank[0].u_port.hold_data[15]``, ``_07222_`` behind ``o31ai_1`` ``_36040_``, ``u_decoder.g_lane[1].u_lane.term_meta[12]`` and ``_04778_`` behind ``a221oi_1`` ``_33597_``), and 8 long ones, among them two clock nets (``clknet_5_1_0_clk_pix`` and ``clknet_5_9__f__00501_``). Even routed clean, the patch could not have passed sign-off.
+Of the 32 nets behind sign-off's 50 pins, 12 got a buffer (all long nets) and 20 found no free site within 15 um of any of their points: all 12 short ones, among them the worst four (``g_bank[0].u_port.hold_data[15]``, ``_07222_`` behind ``o31ai_1`` ``_36040_``, ``u_decoder.g_lane[1].u_lane.term_meta[12]`` and ``_04778_`` behind ``a221oi_1`` ``_33597_``), and 8 long ones, among them two clock nets (``clknet_5_1_0_clk_pix`` and ``clknet_5_9__f__00501_``). Even routed clean, the patch could not have passed sign-off. Growing those drivers in place needs 1 to 5 free sites beside them (``sedfxtp_1`` to ``sedfxtp_2`` or ``_4``, ``o31ai_1`` to ``o31ai_2``, ``a221oi_1`` to ``a221oi_2``): on the same map, none of the 11 small drivers has a free site on either side.
 
 Cause
 -----
