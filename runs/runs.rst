@@ -346,5 +346,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,952
      - 0
      - not reported
+   * - :doc:`revb_channel_halo`, h1 (no halo on the north and south sides of revision B's macros)
+     - 3
+     - B
+     - global route after the tree (gate refused)
+     - -0.270 (worst)
+     - not reported
+     - +0.051
+     - 8,803
+     - not run
+     - not reported
+   * - :doc:`revb_channel_halo`, h2 (h1 with the column held to 63 %)
+     - 3
+     - B
+     - global route after the tree (gate refused)
+     - -1.011 (worst)
+     - not reported
+     - +0.043
+     - 5,007
+     - not run
+     - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
