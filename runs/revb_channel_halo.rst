@@ -111,7 +111,7 @@ By region, the overflow of channel A west fell (1,142 to 800 and 172) where the 
 Cause
 -----
 
-The gcells are 6.9 um. A 10 um halo keeps cell pins out of the gcells that a macro edge cuts, whose horizontal tracks the macro partly blocks. With the halo gone, the cells along each macro top and bottom put their pins and short wires into those gcells and into the edge rows of the channel, and the channel's horizontal tracks, already carrying the write buses and read returns, ran out. The router then laid the displaced wires over the macros, where only met4 is free, and over the macro rows' gaps. So revision B's channels are bound by routing as well as by row area: the rows that the halos hold cannot be given to cells, and a channel with more cells congests before its slew misses can be mended.
+The gcells are 6.9 um. A 10 um halo keeps cell pins out of the gcells that a macro edge cuts, whose horizontal tracks the macro partly blocks. With the halo gone, the cells along each macro top and bottom put their pins and short wires into those gcells and into the edge rows of the channel, and the channel's horizontal tracks, already carrying the write buses and read returns, ran out. The router then laid the displaced wires across the macros, whose obstructions cover all four signal layers, so that no detailed route can follow them: of h1's 5,431 tracks over a macro, 3,517 lie in gcells 20 um or more inside one (none in the release build, whose 241 lie within 20 um of an edge). So revision B's channels are bound by routing as well as by row area: the rows that the halos hold cannot be given to cells, and a channel with more cells congests before its slew misses can be mended.
 
 The same holds for the other sources of room. In the release build's placement the channels hold 411,000 um2 of cells in 494,000 um2 of rows, the column 278,000 um2 (0.596, held to 0.60; at 0.66 its own routing refused the gate, p4 of ``runs/revb_slew_patch.rst``), and the macro rows' gaps 54,000 um2 in 191,000 um2 of rows, held to 0.20 so that the nets crossing a macro row find tracks (``runs/congestion_macro_gaps.rst``). Within the outline that revision B's die-area goal allows and on four routing layers (the requirements keep met5 for the top's straps), each of the three regions that could take the channels' cells is held by its own routing.
 
