@@ -366,5 +366,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 5,007
      - not run
      - not reported
+   * - :doc:`signoff_clean_build`, build of 9af2992
+     - 3
+     - A
+     - routed, ECO, antenna stage (no diode), GDS, SIGNOFF PASS (the release build's layout)
+     - +0.651 / +1.761
+     - 0
+     - +0.069
+     - 281
+     - 0
+     - 787,778
+   * - :doc:`signoff_clean_build`, build of 9af2992
+     - 3
+     - B
+     - routed, ECO, antenna stage (no diode), GDS, SIGNOFF OPEN (electrical; the release build's layout)
+     - +0.021 / +1.023
+     - 0
+     - +0.055
+     - 1,843
+     - 0
+     - 757,286
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.

@@ -139,3 +139,16 @@ Build of commit 1fd7ced
 -----------------------
 
 This build is the release run, recorded in ``runs/release_1_0.rst``. Revision A's final layout was the same file as in the build of 02c9b98 and passed the release bars. Revision B, built with the route stage and ECO of run b14, routed to 0 violations and ended ``SIGNOFF FAIL demura_revb``: 7 setup ends (-1.668 ns) and 84 slew pins at ss, against b14's 5 and 51, because its detailed routing did not repeat b14's exactly, and one antenna violation into two LUT macros, which sign-off checked for the first time with the SRAM inputs' gate areas.
+
+Build of commit 9af2992
+-----------------------
+
+The flow changed after the release build of 4a9a433 (``runs/release_1_0.rst``): the route stage now stops on unrouted nets or router violations, the ECO drops a patch that leaves an unrouted net, and ``make signoff`` writes the cell density by region (``runs/revb_slew_patch.rst``). This build checks that the committed flow still makes the released layouts. Commit 9af2992 was cloned into a fresh folder with ``build/`` empty, on 15 cores, the layout tool on 6 threads, and ``make signoff`` ran from 20:39 to 23:40 (10,852 s, 181 minutes, from the clock at its start and end). It ended with exit status 2, from the own clock check alone.
+
+- Revision A's final DEF is the same file as in the release build (SHA-256 ``ceca10cfb8f2c772...``), and revision B's routed and final DEFs are the same files as there (``cmp``). Revision B's route stage read ``global route overflow 1843``, ``detailed route violations 0``, ``unrouted nets 0``, so the new stops did not act.
+- ``SIGNOFF PASS demura: 28 passed``.
+- ``SIGNOFF OPEN demura_revb (not signed off): 27 passed; open: electrical``, with the same items as the release build: 51 pins over 0.5 ns at ss (worst ``wire56439/A`` 0.9976 ns), 8 at tt (0.5841 ns), and ``g_bank[3].u_port.u_ram.u_macro/dout1[19]`` at 44.06 fF at ss (42.36 at tt, 37.29 at ff) against 27.56 fF.
+- Own checks: scan shift, four-state reset and utilization passed on both revisions; the clock check failed on both with the release build's figures (revision A clk_pix up to 6.816 ns at ss, skew 1.145 ns; revision B clk_pix up to 6.148 ns, skew 0.643 ns; clk_map 5.834 and 5.770 ns; all against 3.5 ns and 0.625 ns). The pin checks on the placed and final layouts, the netlist check and the strip tables passed.
+- ``runs/signoff.csv`` as written by the build is the committed file, unchanged. The strip tables differ from the release build's only by the new table of cell density by region, whose figures are those in ``runs/revision_b_strip.rst``.
+
+The sign-off command was not run under the release bars and the hand-off views were not written again in this build: the layouts that they read are the same files as in the release build.
