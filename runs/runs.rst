@@ -386,5 +386,55 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,843
      - 0
      - 757,286
+   * - :doc:`revb_slew_sizing`, s1 (drivers sized for slew at 0.45 ns on the global routes ahead of the repair)
+     - 3
+     - B
+     - global route after the tree (gate refused)
+     - -0.991 (worst)
+     - not reported
+     - +0.061
+     - 2,658
+     - not run
+     - not reported
+   * - :doc:`revb_slew_sizing`, s2 (as s1 at 0.40 ns, then let on at 2,600 tracks)
+     - 3
+     - B
+     - detailed routing, stopped (726 violations after each of 3 calls)
+     - -0.169 (worst, at the gate)
+     - not reported
+     - +0.068
+     - 2,545
+     - 726
+     - not reported
+   * - :doc:`revb_slew_sizing`, s3 (drivers sized for slew at 0.45 ns after the repair on the global routes)
+     - 3
+     - B
+     - routed and ECO; antenna stage stopped (no site for a diode); 35 pins over 0.5 ns at sign-off
+     - +0.008 / +1.010
+     - 0
+     - +0.087
+     - 1,884
+     - 0
+     - 758,556
+   * - :doc:`revb_slew_sizing`, s4 (as s3 at 0.42 ns)
+     - 3
+     - B
+     - detailed routing; extraction refused (10 nets left without wires by the rip-up round)
+     - -0.275 (worst, at the gate)
+     - not reported
+     - +0.069
+     - 1,893
+     - 0 (10 nets open)
+     - not reported
+   * - :doc:`revb_slew_sizing`, s5 (s3 with a second driver on 11 clock nets)
+     - 3
+     - B
+     - global route after the tree (gate refused)
+     - -2.660 (worst)
+     - not reported
+     - +0.077
+     - 3,958
+     - not run
+     - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
