@@ -1,5 +1,5 @@
 Revision B: driver sizing for slew on the global routes
-======================================================
+=======================================================
 
 Revision B's sign-off stays open on its electrical group alone (``signoff/pending``). Seven attempts had missed. The last two found that the channels where the slew misses sit are bound by their routing as well as by their rows, so that buffers added there cannot be routed (``runs/revb_slew_patch.rst``, ``runs/revb_channel_halo.rst``). This record gives the eighth attempt: repair by sizing alone on the global routes, which adds no cell to the channels. All runs started from the tree stage of the release build of 9af2992 (``runs/signoff_clean_build.rst``), ran revision B's route stage and the stages after it at the flow's 6 threads in ``/var/cache`` experiment folders (s1 to s5), with the flow of 5e4e952 and the trial code below. None was kept, and the trial code is not in the flow.
 
