@@ -2,7 +2,8 @@
 # the ECO's layout, then an incremental route of the touched nets. Where the checker found nothing, the
 # ECO's layout goes on unchanged, file for file.
 # In: RUN_DIR, STAGE_DIR, ANTENNA_REPORT (the checker's report on the ECO's DEF), ANTENNA_DIODE,
-# ANTENNA_DIODE_OFFSET (um out of a macro's edge for the first try of a diode beside a macro pin).
+# ANTENNA_DIODE_OFFSET (um out of a macro's edge for the first try of a diode beside a macro pin),
+# ANTENNA_REACH_STEPS (doublings of the reach in which fill makes room for the diodes).
 set flow_dir [file dirname [info script]]
 set input_db $::env(RUN_DIR)/eco/demura.odb
 set ::clock_tree_built 1
@@ -108,33 +109,65 @@ foreach entry $pins {
     [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Fill and decap cells within reach of a diode make room; all other cells stay where they are.
-set reach_x [expr {20 * $dbu}]
-set reach_y [expr {10 * $dbu}]
-foreach diode $diodes {
-  lassign [$diode getLocation] dx dy
-  foreach other [$block getInsts] {
-    if {[string match FILLER_* [$other getName]] && [regexp {__(decap|fill)_\d+$} [[$other getMaster] getName]]} {
-      lassign [$other getLocation] ox oy
-      if {abs($ox - $dx) < $reach_x && abs($oy - $dy) < $reach_y} {
-        odb::dbInst_destroy $other
+# Fill and decap cells within reach of a diode make room; all other cells stay where they are. Where
+# legalization finds no free site (revision B's channels are 0.85 to 0.98 full), the reach doubles, up
+# to ANTENNA_REACH_STEPS times.
+proc clear_fill_near {diodes reach_x reach_y} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach diode $diodes {
+    lassign [$diode getLocation] dx dy
+    foreach other [$block getInsts] {
+      if {[string match FILLER_* [$other getName]] && [regexp {__(decap|fill)_\d+$} [[$other getMaster] getName]]} {
+        lassign [$other getLocation] ox oy
+        if {abs($ox - $dx) < $reach_x && abs($oy - $dy) < $reach_y} {
+          odb::dbInst_destroy $other
+          incr removed
+        }
       }
     }
   }
+  return $removed
 }
+set reach_x [expr {20 * $dbu}]
+set reach_y [expr {10 * $dbu}]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 global_route -start_incremental
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+for {set step 0} {1} {incr step} {
+  set removed [clear_fill_near $diodes $reach_x $reach_y]
+  puts $summary [format "fill and decap cells removed within %.0f x %.0f um of the diodes: %d" \
+    [expr {2.0 * $reach_x / $dbu}] [expr {2.0 * $reach_y / $dbu}] $removed]
+  if {![catch {detailed_placement} message]} {
+    break
+  }
+  if {$step >= $::env(ANTENNA_REACH_STEPS)} {
+    error "no free site for the antenna diodes within [expr {2 * $reach_x / $dbu}] um: $message"
+  }
+  set reach_x [expr {2 * $reach_x}]
+  set reach_y [expr {2 * $reach_y}]
+}
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement
+# Each diode's net is routed anew with the diode, in the global router's incremental session. Joined to
+# the standing wires, a diode 13 um from an SRAM pin left the pin over its ratio; with its net routed
+# anew it passed (run s3 of runs/revb_slew_sizing.rst).
+foreach diode $diodes {
+  set net [[$diode findITerm DIODE] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)

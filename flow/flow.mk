@@ -121,6 +121,11 @@ export ROUTE_REPAIR_SETUP = 1
 endif
 DROUTE_MAX_SETUP_MISS ?= 0.2
 export DROUTE_MAX_SETUP_MISS
+# Slew limit (ns, slow corner) to which the route stage sizes drivers on its repaired global routes,
+# without buffers (0: off). On revision B at 0.45 it took sign-off's slew pins from 51 to 35 and cleared
+# the SRAM output's load, but did not close the group (run s3 of runs/revb_slew_sizing.rst), so it stays
+# off on both revisions, which keeps the layouts of the release build.
+export ROUTE_SIZE_SLEW_LATE = 0
 export DROUTE_TIME_LIMIT = 2400
 # detailed routing calls at most, each from the wires of the last (revision B's first call ended
 # with 5 shorts after 20 rounds, and the router's message says that a further call may close them)
@@ -219,7 +224,7 @@ $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/route.tcl \
 	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl $(PNR_HOOKS),\
-	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
+	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP ROUTE_SIZE_SLEW_LATE DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; rm -f $@; exit 1; }
@@ -244,12 +249,15 @@ GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky
 # clean. The layout tool's own check passed a net that this checker fails (runs/revb_antenna.rst).
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_DIODE_OFFSET = 3
+# doublings of the 40 x 20 um in which fill and decap cells make room for a diode (run s3 of
+# runs/revb_slew_sizing.rst found no site within the first)
+ANTENNA_REACH_STEPS = 3
 ANTENNA_CHECK_THREADS = 4
 OPENROAD ?= openroad
 $(RUN_DIR)/antenna/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/eco/demura.odb $(RUN_DIR)/eco/demura.def $(RUN_DIR)/eco/demura.spef $(SDC_FILE) \
 	  flow/setup.tcl flow/antenna.tcl flow/antenna_check.tcl $(GDS_LEF_FILES) $(PNR_HOOKS),\
-	  ANTENNA_DIODE ANTENNA_DIODE_OFFSET DROUTE_TIME_LIMIT $(FLOORPLAN_SETTINGS))
+	  ANTENNA_DIODE ANTENNA_DIODE_OFFSET ANTENNA_REACH_STEPS DROUTE_TIME_LIMIT $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
 	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(RUN_DIR)/eco/demura.def ANTENNA_REPORT=$(@D)/check_eco.rpt \
@@ -257,7 +265,7 @@ $(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
 	  { tail -20 $(@D)/check_eco.log; rm -f $@; exit 1; }
 	@grep '^antenna violations:' $(@D)/check_eco.log
 	STAGE_DIR=$(@D) ANTENNA_REPORT=$(@D)/check_eco.rpt ANTENNA_DIODE=$(ANTENNA_DIODE) \
-	  ANTENNA_DIODE_OFFSET=$(ANTENNA_DIODE_OFFSET) $(PNR) flow/antenna.tcl > $(@D)/antenna.log 2>&1 || \
+	  ANTENNA_DIODE_OFFSET=$(ANTENNA_DIODE_OFFSET) ANTENNA_REACH_STEPS=$(ANTENNA_REACH_STEPS) $(PNR) flow/antenna.tcl > $(@D)/antenna.log 2>&1 || \
 	  { tail -20 $(@D)/antenna.log; rm -f $@; exit 1; }
 	@cat $(@D)/antenna.rpt
 	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(@D)/demura.def ANTENNA_REPORT=$(@D)/check.rpt \

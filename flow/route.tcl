@@ -13,6 +13,82 @@ if {[llength [info commands route_opt_settings]]} {
 set block [ord::get_db_block]
 set platform_rules $platform_dir/rcx_patterns.rules
 
+# Slew on the global routes by sizing alone, against a limit at the slow corner. Each driver of a
+# signal net with a load over the limit is sized up one step within its family, for up to the given
+# rounds, and nothing is buffered, so no cell is added to crowded channels. Clock nets,
+# cells marked do-not-touch, ports and the largest size of a family are left as they are. Pins whose
+# own limit is tighter than the limit (the SRAMs' address and mask pins) are not counted. Returns the
+# count of changes.
+proc size_slew_drivers {limit rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set changed 0
+  set left 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set_max_transition $limit [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    set left 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+/\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin_limit]} {
+        continue
+      }
+      if {$pin_limit < $limit - 1e-6} {
+        continue
+      }
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver_pin] != 1} {
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver_pin]] 1
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set clock_driver 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_driver 1
+        }
+      }
+      if {$clock_driver} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sky130_fd_sc_hd__.*)_(\d+)$} $master -> family size]} {
+        continue
+      }
+      set bigger ""
+      foreach candidate {2 4 8 12 16} {
+        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+          set bigger ${family}_$candidate
+          break
+        }
+      }
+      if {$bigger eq ""} {
+        incr left
+        continue
+      }
+      replace_cell $cell $bigger
+      incr resized
+    }
+    incr changed $resized
+    puts "slew sizing round $round: [dict size $drivers] drivers over $limit ns, $resized sized, $left at their largest size"
+    if {$resized == 0} {
+      break
+    }
+  }
+  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
+  return $changed
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global route
@@ -42,6 +118,19 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 set overflow [report_overflow $::env(STAGE_DIR)/congestion_repaired.rpt]
+
+# Slew by sizing on the repaired global routes (ROUTE_SIZE_SLEW_LATE ns, 0: off): legalization and the
+# incremental route above move wires, and the slews that they leave are judged only here. Sizing ahead
+# of the repair lengthened hold repair, whose buffers filled revision B's channels (runs s1, s2 of
+# runs/revb_slew_sizing.rst); here, on revision B, it took sign-off's slew pins from 51 to 35 (run s3).
+if {$::env(ROUTE_SIZE_SLEW_LATE) > 0} {
+  global_route -start_incremental
+  puts "drivers sized for slew on the repaired global routes [size_slew_drivers $::env(ROUTE_SIZE_SLEW_LATE) 3]"
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_sized.rpt
+  set overflow [report_overflow $::env(STAGE_DIR)/congestion_sized.rpt]
+}
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
