@@ -1,7 +1,7 @@
 Revision B: driver sizing for slew on the global routes
 =======================================================
 
-Revision B's sign-off stays open on its electrical group alone (``signoff/pending``). Seven attempts had missed. The last two found that the channels where the slew misses sit are bound by their routing as well as by their rows, so that buffers added there cannot be routed (``runs/revb_slew_patch.rst``, ``runs/revb_channel_halo.rst``). This record gives the eighth attempt: repair by sizing alone on the global routes, which adds no cell to the channels. All runs started from the tree stage of the release build of 9af2992 (``runs/signoff_clean_build.rst``), ran revision B's route stage and the stages after it at the flow's 6 threads in ``/var/cache`` experiment folders (s1 to s5), with the flow of 5e4e952 and the trial code below. None was kept, and the trial code is not in the flow.
+Revision B's sign-off stays open on its electrical group alone (``signoff/pending``). Seven attempts had missed. The last two found that the channels where the slew misses sit are bound by their routing as well as by their rows, so that buffers added there cannot be routed (``runs/revb_slew_patch.rst``, ``runs/revb_channel_halo.rst``). This record gives the eighth attempt: repair by sizing alone on the global routes, which adds no cell to the channels. All runs started from the tree stage of the release build of 9af2992 (``runs/signoff_clean_build.rst``), ran revision B's route stage and the stages after it at the flow's 6 threads in ``/var/cache`` experiment folders (s1 to s6), with the flow of 5e4e952 and the trial code below. The antenna-stage change below is kept; the sizing is in the flow but off.
 
 What the global routes show
 ---------------------------
@@ -25,6 +25,7 @@ A procedure in the route stage (``size_slew_drivers``): each driver of a signal 
 - s3: 0.45 ns after the stage's repair, legalization and incremental route, in an incremental session of its own (``late``);
 - s4: as s3 at 0.42 ns;
 - s5: as s3, and clock nets whose driver is a ``clkbuf_16`` and still over the clock limits of the route stage (0.22 ns at register clock pins, 0.45 ns at others) got a second ``clkbuf_16`` on the same input net, which took the half of the loads away from the driver;
+- s6: as s4, with the rip-up change below.
 
 Results at the gate of detailed routing
 ---------------------------------------
@@ -74,6 +75,13 @@ Results at the gate of detailed routing
      - +0.069
      - not read
      - routed, then open nets
+   * - s6
+     - 639
+     - 1,893
+     - -0.275
+     - +0.069
+     - not read
+     - as s4
    * - s5
      - 499, and 11 clock nets split
      - 3,958
@@ -109,7 +117,7 @@ s3: routed, and the ECO after it
      - 41, 1
      - 25, 0
 
-The antenna stage then stopped: the ECO's layout had one gate pin over its ratio, ``g_bank[6].u_port.u_ram.u_macro/addr1[7]`` on a met4 stretch (side-area ratio 1,208 against 400), and the diode found no free site among the fill and decap cells within 20 x 10 um of the pin (``DPL-0036``). A trial of the stage that doubled that reach when legalization failed placed the diode 13 um from its start after two doublings, routed clean, and the checker still found the pin over its ratio, since the diode's wire joined the net away from the met4 stretch. The trial code is not kept.
+The antenna stage then stopped: the ECO's layout had one gate pin over its ratio, ``g_bank[6].u_port.u_ram.u_macro/addr1[7]`` on a met4 stretch (side-area ratio 1,208 against 400), and the diode found no free site among the fill and decap cells within 20 x 10 um of the pin (``DPL-0036``). A trial of the stage that doubled that reach when legalization failed placed the diode 13 um from its start after two doublings, routed clean, and the checker still found the pin over its ratio: the router had joined the diode to the standing wires, and the met4 stretch stayed as it was. A second trial also destroyed the wires of the diode's net inside an incremental session of the global router, so that the net was routed anew with the diode: the stage then ended with 0 routing violations, and the checker found 0 antenna violations on its DEF. That change is now in the antenna stage (below).
 
 Sign-off of that layout's timing and electrical groups (``signoff run signoff/demura_revb.toml --only electrical,slack -D layout=build/demura_revb/antenna``, on the antenna stage's DEF):
 
@@ -127,12 +135,29 @@ Against the release build (51 pins at ss, 8 at tt, and one SRAM output over its 
 - Nets that the ECO made worse: ``u_decoder.g_lane[5].u_lane.parse_meta[2]`` (a ``sedfxtp_1``) read 0.52 ns after routing, and 1.11 ns at sign-off once the ECO had put a repeater (``wire56675``) at the far end of its wire; the hold buffer ``hold48852`` read 0.58 ns, and 0.92 ns behind the ECO's ``load_slew56463``. The ECO's log names the second (``RSZ-9430``: the limit less the margin is still not met at 3 drivers).
 - Six further nets at 0.51 to 0.72 ns, the worst ``_39002_`` (0.717 ns), which the late sizing left under 0.45 ns on the global routes.
 
+With the antenna stage's second trial, s3 reached a GDS (the antenna stage's layout, streamed by ``flow/def2gds.py`` as the final stage does), and a whole sign-off of it (``signoff run signoff/demura_revb.toml -j 8``, 2,853 s for its longest group, drc) gave:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 378 s
+           fail slew/func/ss_100C_1v60: 35 pins over; worst wire56675/A 1.115 ns (at most 0.5), ...
+   PASS  slack        45 of 45 items passed, 383 s
+   PASS  lvs          11 of 11 items passed, 1685 s
+   PASS  drc          3 of 3 items passed, 2853 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 2350, recorded as 2360 (within 0.02)
+   SIGNOFF FAIL demura_revb (not signed off): 27 passed; failed: record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other group passed. The record group compares the layout with ``runs/signoff.csv``, which holds the release build's figures; s3 is not that build.
+
 s4 and the rip-up rounds
 ------------------------
 
-s4 ended its third detailed-routing call with 5 violations, and the route stage's rip-up round destroyed the wires of the 10 nets named in the report and called the router again, which reported 0 violations. Extraction then refused the layout (``RCX-0577``, 10 faults): the 10 nets had no wire. The router had taken the nets without wires for routed, as in the slew patch trial (15 nets, ``runs/revb_slew_patch.rst``). The stage failed there, so no open net passes on; but the rip-up rounds, which the route stage runs whenever its calls end with violations, can leave the nets that they take up without wires. In the release build's revision B they served (two rounds, 2 and 7 nets, to 0 violations, ``runs/release_1_0.rst``), so the flow keeps them until a fix has been run through a whole build.
+s4 ended its third detailed-routing call with 5 violations, and the route stage's rip-up round destroyed the wires of the 10 nets named in the report and called the router again, which reported 0 violations. Extraction then refused the layout (``RCX-0577``, 10 faults): the 10 nets had no wire. The router had taken the nets without wires for routed, as in the slew patch trial (15 nets, ``runs/revb_slew_patch.rst``). The stage failed there, so no open net passes on; but the rip-up rounds, which the route stage runs whenever its calls end with violations, can leave the nets that they take up without wires. In the release build's revision B they served (two rounds, 2 and 7 nets, to 0 violations, ``runs/release_1_0.rst``), so the flow keeps them until a fix has been run through a whole build. s6 repeated s4 exactly to its third call, and destroyed the 10 nets' wires inside an incremental session of the global router, as the ECO round of ``signoff help closing`` does, so that the nets would get new guides. The round again reported 0 violations and left the same 10 nets without wires (``RCX-0577``, 10 faults), so the guides are not the cause, and the change is not kept.
 
 Cause and result
 ----------------
 
-Sizing on the global routes mends the small drivers without adding cells, but only where it stands after the stage's repair; ahead of it, faster drivers lengthen the hold repair, whose buffers fill the channels. After the repair it took the sign-off count from 51 to 35 pins and cleared the SRAM output's load, but what is left is not in its reach: clock nets whose drivers are the largest of their family, where a second driver moves the tree's arrivals, and nets that the ECO's own repeaters lengthen. The antenna diode of s3 found no site beside the SRAM pin, in the same full channel rows. Not kept; the attempt is listed in the pending row of revision B's electrical group.
+Sizing on the global routes mends the small drivers without adding cells, but only where it stands after the stage's repair; ahead of it, faster drivers lengthen the hold repair, whose buffers fill the channels. After the repair it took the sign-off count from 51 to 35 pins and cleared the SRAM output's load, but what is left is not in its reach: clock nets whose drivers are the largest of their family, where a second driver moves the tree's arrivals, and nets that the ECO's own repeaters lengthen. The antenna diode of s3 found no site beside the SRAM pin, in the same full channel rows, and served once its net was routed anew.
+
+Kept: the antenna stage widens the reach in which fill makes room for a diode (``ANTENNA_REACH_STEPS``) and routes each diode's net anew (``flow/antenna.tcl``); the release build's layouts needed no diode, so their antenna stages pass the ECO's layout on as before. The late sizing stands in the route stage (``size_slew_drivers``, ``ROUTE_SIZE_SLEW_LATE`` in ``flow/flow.mk``) and is off on both revisions, so the flow still builds the release build's layouts; no clean build has been run with the change. Sizing ahead of the repair, the second clock driver and the rip-up change of s6 are not in the flow. The attempt is listed in the pending row of revision B's electrical group. What is left for that group is the three clock nets, whose loads a ``clkbuf_16`` cannot serve within the limit and whose split has to come with the tree, and the nets that the ECO's repeaters lengthen.

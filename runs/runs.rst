@@ -409,7 +409,7 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
    * - :doc:`revb_slew_sizing`, s3 (drivers sized for slew at 0.45 ns after the repair on the global routes)
      - 3
      - B
-     - routed and ECO; antenna stage stopped (no site for a diode); 35 pins over 0.5 ns at sign-off
+     - routed and ECO; antenna stage stopped (no site for a diode), then GDS with the antenna change; 35 pins over 0.5 ns at sign-off, every other group passed but record (the release build's figures)
      - +0.008 / +1.010
      - 0
      - +0.087
@@ -435,6 +435,16 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - +0.077
      - 3,958
      - not run
+     - not reported
+   * - :doc:`revb_slew_sizing`, s6 (s4 with the rip-up round's wires destroyed in an incremental global route)
+     - 3
+     - B
+     - detailed routing; extraction refused (the same 10 nets left without wires)
+     - -0.275 (worst, at the gate)
+     - not reported
+     - +0.069
+     - 1,893
+     - 0 (10 nets open)
      - not reported
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
