@@ -155,6 +155,14 @@ s4 and the rip-up rounds
 
 s4 ended its third detailed-routing call with 5 violations, and the route stage's rip-up round destroyed the wires of the 10 nets named in the report and called the router again, which reported 0 violations. Extraction then refused the layout (``RCX-0577``, 10 faults): the 10 nets had no wire. The router had taken the nets without wires for routed, as in the slew patch trial (15 nets, ``runs/revb_slew_patch.rst``). The stage failed there, so no open net passes on; but the rip-up rounds, which the route stage runs whenever its calls end with violations, can leave the nets that they take up without wires. In the release build's revision B they served (two rounds, 2 and 7 nets, to 0 violations, ``runs/release_1_0.rst``), so the flow keeps them until a fix has been run through a whole build. s6 repeated s4 exactly to its third call, and destroyed the 10 nets' wires inside an incremental session of the global router, as the ECO round of ``signoff help closing`` does, so that the nets would get new guides. The round again reported 0 violations and left the same 10 nets without wires (``RCX-0577``, 10 faults), so the guides are not the cause, and the change is not kept.
 
+The release layouts with the changed stages
+-------------------------------------------
+
+The changed route and antenna stages (commit 90f7621, late sizing off) were run from the tree stages of the release build of 9af2992, in ``/var/cache`` experiment folders at 6 threads:
+
+- revision A, route stage to GDS: the routed DEF, netlist and SPEF, the ECO's DEF and the final DEF, netlist and SPEF are byte-identical to the release build's; the GDS differs only in its header dates (KLayout's layout comparison finds no difference);
+- revision B, route stage: the gate figures (1,843 tracks, -0.073 ns, +0.066 ns), the calls and rip-up rounds (3, 1, 1, then 5 and 0 violations), and the routed database, DEF, netlist and SPEF are byte-identical to the release build's. The ECO and the stages after it were not run in this check; the ECO's script did not change and its inputs are those bytes, and the release build's antenna stage had no diode to place.
+
 Cause and result
 ----------------
 
