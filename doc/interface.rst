@@ -324,7 +324,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``rst_pix_n`` alone
      - the clk_pix logic is cleared: decode, configuration (every valid flag), line control and the pixel path. ``pixel_out_*`` is low from the assertion. ``map_ready`` falls at the second or third clk_map edge after the assertion. Words accepted before then are flushed with the FIFO, and no word leaves the FIFO. After the release, ``map_ready`` rises only when the clk_map side has seen the clk_pix logic out of reset. The receiver then searches for a sync word, and pixels pass uncorrected until a complete configuration has been applied at a sof.
    * - ``rst_map_n`` alone
-     - ``map_ready`` and ``map_underrun`` are cleared at once. The FIFO is flushed by moving its read pointer to the write pointer. The clk_pix side sees the reset through a synchronizer: the receiver searches for the next sync word, the line being decoded is abandoned, and a configuration packet being loaded leaves its item invalid. The line buffer, the LUTs, the working gray levels and the pixel path run on.
+     - ``map_ready`` and ``map_underrun`` are cleared at once. The clk_pix side sees the reset through a synchronizer, from the second or third clk_pix edge after the assertion, and words may leave the FIFO until then. The FIFO is then flushed by moving its read pointer to the write pointer, the receiver searches for the next sync word, the line being decoded is abandoned, and a configuration packet being loaded leaves its item invalid. The line buffer, the LUTs, the working gray levels and the pixel path run on.
 
 The logic behind every port is held while it is in reset: ``map_ready`` is low while either domain is in reset, and ``pixel_in_*`` is ignored while clk_pix is in reset. In the first clk_pix cycle after the release a pixel is captured, and in the first clk_map cycle with ``map_ready`` high a word is accepted.
 

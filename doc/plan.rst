@@ -41,7 +41,7 @@ Clocks and resets
 
 Only the map front end runs on clk_map: the map port registers, the write side of the stream FIFO, ``map_ready`` and ``map_underrun``. The decode lanes, the line buffer, the LUTs and the pixel path run on clk_pix. The decode lanes and the interpolation lanes each have a clock gate (``sky130_fd_sc_hd__sdlclkp_4``) whose test enable is ``scan_en``, because the decode lanes idle once a line is decoded and the interpolation lanes idle in blanking.
 
-Every signal between the domains passes a two-stage synchronizer or is qualified by one. The stream FIFO words are qualified by the synchronized Gray pointers. The reset rules are given in :doc:`interface`. A reset must be held for 16 cycles of each clock. The longest chain it must cover is the flush on a clk_pix reset: ``map_ready`` falls at the third clk_map edge at most (30 ns), and the write pointer of the last word accepted before then reaches the read side after three clk_pix edges (37.5 ns), so 68 ns are needed and 16 clk_pix cycles (200 ns) leave a margin of three.
+Every signal between the domains passes a two-stage synchronizer or is qualified by one. The stream FIFO words are qualified by the synchronized Gray pointers. The reset rules are given in :doc:`interface`. A reset must be held for 16 cycles of each clock. The longest chain it must cover is the flush on a clk_pix reset: ``map_ready`` falls at the third clk_map edge at most (30 ns), and the write pointer of the last word accepted before then reaches the read side after three clk_pix edges (37.5 ns), so 68 ns are needed and 16 clk_pix cycles (200 ns) leave a margin of three. On a clk_map reset alone the read side flushes from the second or third clk_pix edge after the assertion, through its own synchronizer, until the second or third edge after the synchronized release, one word a clock. A reset of 16 cycles then discards the 16 words that the FIFO can hold, or 15 where the synchronizer resolves late at the assertion. A word left behind reaches the receiver's search for a sync word, and one word can't complete a frame header.
 
 In mode ``shift`` both clock pins are driven from one 20 MHz source, and a lockup latch sits where a chain passes from clk_map to clk_pix registers. ``scan_mode`` bypasses the reset synchronizers.
 

@@ -67,6 +67,7 @@ Receiver
      output logic        header_held,
      output logic [11:0] held_lines,
      input  logic        vblank,
+     input  logic        take_window,
      output logic [89:0] gray_shadow,
      output logic        gray_valid,
      output logic [71:0] step,
@@ -78,7 +79,7 @@ Receiver
      input  logic        line_abandon
    );
 
-``map_ready`` is a clk_map register. It is cleared at once by ``rst_map_n``, and otherwise is high only while the FIFO has room and ``rst_pix_n``, synchronized into clk_map, shows the clk_pix logic out of reset. The payload of a line packet leaves on ``pay_*`` one word per accepted clock (``pay_valid`` and ``pay_ready``), with ``pay_first`` and ``pay_line`` on its first word and ``pay_last`` on its last. ``pay_abort`` pulses when a line packet in progress is cut by a stream error or a clk_map reset, and no more of its words follow. ``frame_take`` pulses for one clock when a frame header is taken, and ``frame_lines`` then holds its active line count. ``header_held`` is high while a checked header waits for blanking, with its count on ``held_lines``. ``gray_shadow`` holds color ``c`` plane ``p`` at bits ``[30c + 10p +: 10]`` and ``step`` holds array ``a`` at ``[8a +: 8]``. ``lut_write[c]`` writes ``lut_data`` at ``lut_address`` of LUT ``c``, only while ``vblank`` is high. ``line_abandon`` pulses from line control; with a stream error it sets the underrun level, which a taken header clears and which reaches ``map_underrun`` through a synchronizer.
+``map_ready`` is a clk_map register. It is cleared at once by ``rst_map_n``, and otherwise is high only while the FIFO has room and ``rst_pix_n``, synchronized into clk_map, shows the clk_pix logic out of reset. The payload of a line packet leaves on ``pay_*`` one word per accepted clock (``pay_valid`` and ``pay_ready``), with ``pay_first`` and ``pay_line`` on its first word and ``pay_last`` on its last. ``pay_abort`` pulses when a line packet in progress is cut by a stream error or a clk_map reset, and no more of its words follow. ``frame_take`` pulses for one clock when a frame header is taken, and ``frame_lines`` then holds its active line count. ``header_held`` is high while a checked header waits for ``take_window``, with its count on ``held_lines``. Line control raises ``take_window`` with ``vblank`` and in the clock before, in which the frame's last pixel is on ``pixel_out_*``, so that a header is taken by the clock that captures a sof eight clocks after the last active pixel. ``gray_shadow`` holds color ``c`` plane ``p`` at bits ``[30c + 10p +: 10]`` and ``step`` holds array ``a`` at ``[8a +: 8]``. ``lut_write[c]`` writes ``lut_data`` at ``lut_address`` of LUT ``c``, only while ``vblank`` is high. ``line_abandon`` pulses from line control; with a stream error it sets the underrun level, which a taken header clears and which reaches ``map_underrun`` through a synchronizer.
 
 Decoder
 -------

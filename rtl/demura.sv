@@ -41,6 +41,7 @@ module demura (
   logic         header_held;
   logic [11:0]  held_lines;
   logic         vblank;
+  logic         take_window;
   logic [89:0]  gray_shadow;
   logic         gray_valid;
   logic [71:0]  step;
@@ -142,6 +143,7 @@ module demura (
     .header_held(header_held),
     .held_lines(held_lines),
     .vblank(vblank),
+    .take_window(take_window),
     .gray_shadow(gray_shadow),
     .gray_valid(gray_valid),
     .step(step),
@@ -241,6 +243,7 @@ module demura (
     .step_valid(step_valid),
     .lut_valid(lut_valid),
     .vblank(vblank),
+    .take_window(take_window),
     .line_abandon(line_abandon),
     .half_free(half_free),
     .half_open(half_open),

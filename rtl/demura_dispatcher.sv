@@ -27,8 +27,9 @@ module demura_dispatcher #(
   output logic [8:0]       issue_row
 );
 
-  // A word is taken whenever 32 bits are free, and must still be taken while
-  // a longest block of 134 bits is one bit short, so 165 bits are the least.
+  // A word is taken whenever 32 bits are free after the dispatch of the same
+  // clock, and must still be taken while a longest block of 134 bits is one
+  // bit short, so 165 bits are the least.
   localparam int BUFFER_BITS = 168;
   localparam int LANE_BITS = $clog2(LANES);
 
@@ -65,21 +66,6 @@ module demura_dispatcher #(
   assign dispatch = state == RUN && block_ready && lane_ready[next_lane];
   assign final_block = array == 4'd8 && column == 7'd89;
 
-  // payload words
-  logic take_word;
-  logic take_last;
-
-  always_comb begin
-    case (state)
-      IDLE: pay_ready = !pay_first;
-      RUN: pay_ready = !last_seen && buffer_count <= 8'(BUFFER_BITS - 32);
-      default: pay_ready = 1'b1;
-    endcase
-  end
-
-  assign take_word = pay_valid && pay_ready && state == RUN;
-  assign take_last = take_word && pay_last;
-
   // word insert
   logic [BUFFER_BITS-1:0] word_top;
   logic [BUFFER_BITS-1:0] kept_bits;
@@ -88,6 +74,21 @@ module demura_dispatcher #(
   assign word_top = {pay_data, {(BUFFER_BITS - 32){1'b0}}};
   assign kept_count = dispatch ? buffer_count - block_bits : buffer_count;
   assign kept_bits = dispatch ? (buffer_bits << 7) << length : buffer_bits;
+
+  // payload words
+  logic take_word;
+  logic take_last;
+
+  always_comb begin
+    case (state)
+      IDLE: pay_ready = !pay_first;
+      RUN: pay_ready = !last_seen && kept_count <= 8'(BUFFER_BITS - 32);
+      default: pay_ready = 1'b1;
+    endcase
+  end
+
+  assign take_word = pay_valid && pay_ready && state == RUN;
+  assign take_last = take_word && pay_last;
 
   // line ends
   logic abandon_current;

@@ -20,6 +20,7 @@ module demura_line_control (
   input  logic        step_valid,
   input  logic [2:0]  lut_valid,
   output logic        vblank,
+  output logic        take_window,
   output logic        line_abandon,
   output logic [1:0]  half_free,
   output logic [1:0]  half_open,
@@ -89,6 +90,9 @@ module demura_line_control (
   logic        end_known;
   logic [11:0] end_lines;
   logic        frame_end;
+  logic        frame_ending;
+  logic        end_in_line;
+  logic        end_passed;
   logic [11:0] claim_limit;
   logic        claim_taken;
 
@@ -179,7 +183,9 @@ module demura_line_control (
       abandon_line <= '0;
       line_abandon <= 1'b0;
     end else begin
-      if (sol_now) begin
+      // a sol outside a frame counts no line, so a take in its clock still
+      // starts the next map frame from line 0
+      if (sol_now && (sof_now || frame_open)) begin
         line_count <= (line_now == 12'hFFF) ? line_now : line_now + 12'd1;
         line_accepted <= accept;
       end else if (frame_take) begin
@@ -211,8 +217,23 @@ module demura_line_control (
   // frame end and vertical blanking
   assign end_known = header_taken ? frame_header : header_held;
   assign end_lines = header_taken ? active_lines : held_lines;
-  assign frame_end = valid[0] && frame_open && end_known && !sof_now
-                     && (column_now == 10'(COLUMNS - 1)) && (line_count >= end_lines);
+  // A frame ends at the last pixel of line end_lines - 1. A count that
+  // becomes known from a held header after that pixel has passed ends the
+  // frame at once.
+  assign end_in_line = valid[0] && (column_now == 10'(COLUMNS - 1)) && (line_count >= end_lines);
+  assign end_passed = (line_count > end_lines)
+                      || ((line_count == end_lines) && (sol_now || (column >= 10'(COLUMNS))));
+  assign frame_end = frame_open && !frame_ending && end_known && !sof_now && (end_in_line || end_passed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ending <= 1'b0;
+    end else if (sof_now) begin
+      frame_ending <= 1'b0;
+    end else if (frame_end) begin
+      frame_ending <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +244,11 @@ module demura_line_control (
       vblank <= 1'b1;
     end
   end
+
+  // A header may be taken from the clock in which the last pixel is on
+  // pixel_out_*, so that a sof captured at the next edge, which clears vblank
+  // before it rises, still follows the take.
+  assign take_window = vblank || last[STAGES-1];
 
   // half states
   assign claim_limit = decide ? line_now + 12'd1 : line_count;

@@ -21,6 +21,7 @@ module demura_receiver (
   output logic        header_held,
   output logic [11:0] held_lines,
   input  logic        vblank,
+  input  logic        take_window,
   output logic [89:0] gray_shadow,
   output logic        gray_valid,
   output logic [71:0] step,
@@ -110,13 +111,13 @@ module demura_receiver (
     .read_data(word_data)
   );
 
-  // rst_map_n clears map_running at once, so no word is read after the
-  // assertion. the parser restarts from a second synchronizer to keep the
-  // asynchronous edge away from its state registers.
+  // the clk_pix side sees rst_map_n only through this synchronizer: the flush
+  // starts two or three clk_pix edges after the assertion, and the parser's
+  // restart two edges later discards or cuts any word taken in between
   demura_sync u_map_reset_sync (
     .clk(clk_pix),
-    .rst_n(rst_map_n),
-    .async_in(1'b1),
+    .rst_n(rst_pix_n),
+    .async_in(rst_map_n),
     .sync_out(map_running)
   );
 
@@ -135,8 +136,8 @@ module demura_receiver (
     end
   end
 
-  // the flush ends two clk_pix edges after the release, before the first new
-  // word can be written three clk_map edges after it
+  // the flush ends two or three clk_pix edges after the release, before the
+  // first new word can be written three clk_map edges after it
   assign flush = !pix_running || !map_running;
 
   // parser
@@ -147,7 +148,7 @@ module demura_receiver (
     .word_valid(word_valid),
     .word_data(word_data),
     .word_pop(word_pop),
-    .vblank(vblank),
+    .vblank(take_window),
     .pay_valid(pay_valid),
     .pay_data(pay_data),
     .pay_first(pay_first),

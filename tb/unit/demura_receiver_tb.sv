@@ -100,6 +100,7 @@ module demura_receiver_tb;
     .header_held(header_held),
     .held_lines(held_lines),
     .vblank(vblank),
+    .take_window(vblank),
     .gray_shadow(gray_shadow),
     .gray_valid(gray_valid),
     .step(step),
@@ -230,14 +231,26 @@ module demura_receiver_tb;
     end
   end
 
-  // fifo order, and no word out after a reset
+  // fifo order, and no word out after a reset. the clk_pix side sees a
+  // clk_map reset through a synchronizer, so words in order may still leave
+  // at the first three clk_pix edges after its assertion.
+  int map_reset_edges = 4;
+
   always @(negedge rst_map_pin or negedge rst_pix_pin) begin
     barrier_pending = 1'b1;
+    if (!rst_map_pin && rst_pix_pin) begin
+      map_reset_edges = 0;
+    end else begin
+      map_reset_edges = 4;
+    end
   end
 
   always @(posedge clk_pix) begin
+    if (map_reset_edges < 4) begin
+      map_reset_edges++;
+    end
     if (checks_on && dut.word_valid && dut.word_pop) begin
-      if (barrier_pending) begin
+      if (barrier_pending && map_reset_edges > 3) begin
         fail("a word left the fifo after a reset");
       end else if (read_mark >= accepted_log.size()) begin
         fail("the fifo gave a word that was never accepted");
