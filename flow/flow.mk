@@ -123,9 +123,12 @@ DROUTE_MAX_SETUP_MISS ?= 0.2
 export DROUTE_MAX_SETUP_MISS
 # Slew limit (ns, slow corner) to which the route stage sizes drivers on its repaired global routes,
 # without buffers (0: off). On revision B at 0.45 it took sign-off's slew pins from 51 to 35 and cleared
-# the SRAM output's load, but did not close the group (run s3 of runs/revb_slew_sizing.rst), so it stays
-# off on both revisions, which keeps the layouts of the release build.
+# the SRAM output's load (run s3 of runs/revb_slew_sizing.rst). Revision A meets its slew without it.
+ifeq ($(REVISION),B)
+export ROUTE_SIZE_SLEW_LATE = 0.45
+else
 export ROUTE_SIZE_SLEW_LATE = 0
+endif
 export DROUTE_TIME_LIMIT = 2400
 # detailed routing calls at most, each from the wires of the last (revision B's first call ended
 # with 5 shorts after 20 rounds, and the router's message says that a further call may close them)
