@@ -103,7 +103,7 @@ The RTL is frozen at commit 6f75a6a. A later change needs a reason from a report
 Cell count
 ----------
 
-The architecture estimates about 37,000 cells with eight lanes. The locked limits plan 74,000 cells, twice the requirements' estimate, so the size check allows up to 111,000. ``LANES`` is set from the first synthesis, in the range 6 to 8, to come nearest 37,000 cells; the count and the choice are recorded under `Synthesis`_.
+The architecture estimates about 37,000 cells with eight lanes. The locked limits plan 37,000 cells, and the size check allows 1.5 times that, up to 55,500. ``LANES`` is set from the first synthesis, in the range 6 to 8, to come nearest 37,000 cells; the count and the choice are recorded under `Synthesis`_.
 
 Synthesis
 ---------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 [limits]
 ir_drop_pct = 3
