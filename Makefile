@@ -51,12 +51,25 @@ equiv-place: $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/equiv/place $(PLACED_NETLIST) $(SYNTH_DIR)/$(EQUIV_HINTS) $(RTL_FILES)
 
 # unit testbenches
+# Each bench must exit with status 0 and print BENCH PASS, so a bench that stops early fails as well.
+UNIT_LOGS := build/unit
+
 sim-unit:
-	@if [ -z "$(UNIT_BENCHES)" ]; then echo "no unit testbenches in tb/unit"; fi
-	@set -e; for bench in $(UNIT_BENCHES); do \
+	@if [ -z "$(UNIT_BENCHES)" ]; then echo "no unit testbenches in tb/unit"; exit 1; fi
+	@mkdir -p $(UNIT_LOGS)
+	@failed=""; for bench in $(UNIT_BENCHES); do \
+		top=$$(basename $$bench .sv); \
 		echo "== $$bench"; \
-		$(SIM) $(SIM_FLAGS) $(RTL_FILES) $$bench --top $$(basename $$bench .sv) --seed $(SIM_SEED); \
-	done
+		status=0; \
+		$(SIM) $(SIM_FLAGS) $(RTL_FILES) $$bench --top $$top --seed $(SIM_SEED) > $(UNIT_LOGS)/$$top.log 2>&1 || status=$$?; \
+		cat $(UNIT_LOGS)/$$top.log; \
+		if [ $$status -ne 0 ]; then \
+			echo "$$top: the simulator exited with status $$status"; failed="$$failed $$top"; \
+		elif ! grep -q "^BENCH PASS" $(UNIT_LOGS)/$$top.log; then \
+			echo "$$top: no BENCH PASS"; failed="$$failed $$top"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed unit testbenches:$$failed"; exit 1; fi
 
 FORCE:
 
@@ -92,13 +105,26 @@ ci:
 # decode pace at each lane count the specification accepts; 9 must be refused at elaboration
 .PHONY: sim-pace
 sim-pace:
-	@set -e; for lanes in 6 7 8; do \
+	@mkdir -p $(UNIT_LOGS)
+	@failed=""; for lanes in 6 7 8; do \
+		log=$(UNIT_LOGS)/pace$$lanes.log; \
 		echo "== LANES=$$lanes"; \
-		$(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=$$lanes --seed $(SIM_SEED) | grep -E "decode clocks|BENCH"; \
-	done
-	@echo "== LANES=9"
-	@if $(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=9 --seed $(SIM_SEED) > build/pace9.log 2>&1; then \
-		echo "LANES=9 was not refused"; exit 1; else grep -m1 -i "LANES" build/pace9.log; fi
+		status=0; \
+		$(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=$$lanes --seed $(SIM_SEED) > $$log 2>&1 || status=$$?; \
+		grep -E "decode clocks|error|BENCH" $$log; \
+		if [ $$status -ne 0 ]; then \
+			echo "LANES=$$lanes: the simulator exited with status $$status"; failed="$$failed $$lanes"; \
+		elif ! grep -q "^BENCH PASS" $$log; then \
+			echo "LANES=$$lanes: no BENCH PASS"; failed="$$failed $$lanes"; \
+		fi; \
+	done; \
+	echo "== LANES=9"; \
+	if $(SIM) $(SIM_FLAGS) $(RTL_FILES) tb/unit/demura_decoder_tb.sv --top demura_decoder_tb -G LANES=9 --seed $(SIM_SEED) > $(UNIT_LOGS)/pace9.log 2>&1; then \
+		echo "LANES=9 was not refused"; failed="$$failed 9"; \
+	elif ! grep -m1 -i "LANES" $(UNIT_LOGS)/pace9.log; then \
+		echo "LANES=9 failed for another reason"; failed="$$failed 9"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "failed lane counts:$$failed"; exit 1; fi
 
 # layouts of both revisions
 # Revision B takes its west, east and south pins from revision A's floorplan, so that comes first, and

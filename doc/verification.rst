@@ -194,6 +194,31 @@ Three more survivors differ only from an unknown start, in a case that the speci
 - ``sof_now`` stuck at 1 in ``active_now`` (``demura_line_control.sv``) matters only when a frame header is taken while a frame is open. That needs a sof captured exactly seven clocks after the last active pixel of the previous frame (see the rule above) and a header taken in the clock of a later sol.
 - The half state and owner check stuck at 1 in ``line_ready`` (``demura_line_control.sv``) matters only when the prefetch FIFO holds the first four groups of line ``k`` while its half is no longer being read. The reader fills the FIFO with line ``k`` only from a half it is reading for line ``k``, and it can release the half early only if the previous line consumed more than 720 pixels.
 
+Unit testbenches
+----------------
+
+The unit testbenches in ``tb/unit`` take the same file list as the top-level testbench, and ``make sim-unit`` runs each of them with its file name as the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Units
+     - Stimulus
+   * - ``demura_decoder_tb``
+     - ``demura_decoder``
+     - line packets of 810 random blocks checked word by word against a behavioural decode, abandoned lines, a new frame and an aborted packet mid line, and the decode pace below
+   * - ``demura_pixel_tb``
+     - line control, correction reader, bank ports and interpolation lanes
+     - two frames of pixels read from a line buffer filled by the testbench, with two abandoned lines
+   * - ``demura_receiver_tb``
+     - ``demura_receiver`` with the top's reset synchronizers
+     - frames, held headers, stream errors, a cut LUT packet, a 600-word line at one word per clock, and resets of either clock inside packets
+
+A testbench prints ``BENCH PASS`` at the end of a clean run. On a fault, and when its watchdog expires, it prints ``BENCH FAIL`` and stops on ``$fatal``, so the simulator exits with status 1. ``make sim-unit`` and ``make sim-pace`` keep each log in ``build/unit`` and fail when the simulator exits with another status than 0 or the log has no ``BENCH PASS``. Both targets run every testbench or lane count before they fail.
+
+Both targets were seen to fail on faulty copies of one RTL file given on the make command line as ``RTL_FILES``. A packet parser that inverts bit 8 of every payload word made ``make sim-unit`` fail with ``BENCH FAIL 23 errors`` and ``demura_receiver_tb: the simulator exited with status 1``. A decode lane that weights the transform row of 36 by 37 made ``make sim-pace`` fail at 6, 7 and 8 lanes, starting with ``word 10 of half 0 is 4ba180af, expected 4ba280af``. A dispatcher that never takes a word and a receiver that holds ``map_ready`` low ran into the watchdogs (``BENCH FAIL watchdog at cycle 40001`` and ``BENCH FAIL watchdog at 3000000.0 ns``), also with status 1. Before the testbenches stopped on ``$fatal``, both targets passed on the first two copies.
+
 Decode pace by lane count
 -------------------------
 

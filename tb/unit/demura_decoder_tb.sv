@@ -85,9 +85,8 @@ module demura_decoder_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle > WATCHDOG_CYCLES) begin
-      $display("watchdog expired at cycle %0d", cycle);
-      $display("BENCH FAIL");
-      $finish;
+      $display("BENCH FAIL watchdog at cycle %0d", cycle);
+      $fatal(1, "watchdog expired with %0d errors", errors);
     end
   end
 
@@ -479,8 +478,8 @@ module demura_decoder_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
     end
     $finish;
   end

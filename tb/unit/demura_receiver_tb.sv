@@ -438,9 +438,8 @@ module demura_receiver_tb;
   // watchdog
   initial begin
     #3ms;
-    $display("error: watchdog");
-    $display("BENCH FAIL");
-    $finish;
+    $display("BENCH FAIL watchdog at %t", $time);
+    $fatal(1, "watchdog expired with %0d errors", errors);
   end
 
   bit all_luts [3] = '{1'b1, 1'b1, 1'b1};
@@ -695,7 +694,8 @@ module demura_receiver_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL");
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
     end
     $finish;
   end
