@@ -222,7 +222,9 @@ Both targets were seen to fail on faulty copies of one RTL file given on the mak
 Decode pace by lane count
 -------------------------
 
-``make sim-pace`` runs the decoder's unit testbench (``tb/unit/demura_decoder_tb.sv``) at each lane count, with a line of 810 blocks averaging about 27.5 bits, and measures the clocks from the claim of the half to the last word written. That figure includes the fill, as ``decode_clocks`` of the workload does, but it starts at the claim rather than at the map port and ends on the decoder's write bus rather than at the bank macro. Nine lanes are refused at elaboration.
+``make sim-pace`` runs the decoder's unit testbench (``tb/unit/demura_decoder_tb.sv``) at each lane count and prints the clocks from the claim of the half to the last word written for six lines. That figure includes the fill, as ``decode_clocks`` of the workload does, but it starts at the claim rather than at the map port and ends on the decoder's write bus rather than at the bank macro. Nine lanes are refused at elaboration.
+
+Two limits apply. A lane spends eight clocks on a block, so a line of short blocks is held by the lanes to 6,480 / ``LANES`` clocks and the fill. The first line measured has 810 blocks averaging about 27.5 bits and must finish within 6,804 / ``LANES`` clocks.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +239,66 @@ Decode pace by lane count
      - 949
      - 6,643
    * - 8
-     - 835
-     - 6,680
+     - 834
+     - 6,672
    * - 9
      - refused
      -
+
+The decoder takes at most one payload word and dispatches at most one block per clock, so a line packet of W words, once W exceeds the lane clocks, takes W clocks and the fill at any block length. The first word is taken in the clock of the claim and the last one W − 1 clocks later. The line's last write is seen 24 clocks after that word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - dispatch of the last block and its load into a lane
+     - 2
+   * - eight coefficients
+     - 8
+   * - transfer of the sums to the output section
+     - 1
+   * - eight columns with their product and packing
+     - 10
+   * - word register of the write arbiter and the write bus
+     - 2
+   * - sample of the write bus by the testbench
+     - 1
+
+A line in which no word is refused therefore takes W + 23 clocks. The testbench fails a line that takes more than W + 30 clocks, or 6,480 / ``LANES`` + 30 where that is larger. The 7 clocks over the fill cover blocks still in the bit buffer when the last word is taken, which a line of short blocks can leave. The lines are four of equal blocks and one whose payload lengths are uniform over 0 to 127 bits, each offered alone with a word on every clock and checked word by word like the others. The figures below come from the RTL of ``c3dfe81`` with the testbench's default seed, and they are the same at 6, 7 and 8 lanes. From ``+seed=1`` to ``+seed=30`` at each lane count the equal lines again took W + 23 and the uniform line W + 23 to W + 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Words W
+     - Decode clocks at 6, 7 and 8 lanes
+     - Limit
+     - Decode clocks on the RTL of ``bee11f8``
+   * - 134 bits
+     - 3,392
+     - 3,415 (W + 23)
+     - 3,422
+     - 4,123 (W + 731)
+   * - 130 bits
+     - 3,291
+     - 3,314 (W + 23)
+     - 3,321
+     - 3,923 (W + 632)
+   * - 124 bits
+     - 3,139
+     - 3,162 (W + 23)
+     - 3,169
+     - 3,566 (W + 427)
+   * - 110 bits
+     - 2,785
+     - 2,808 (W + 23)
+     - 2,815
+     - 2,909 (W + 124)
+   * - 7 to 134 bits, uniform
+     - 1,768
+     - 1,791 (W + 23)
+     - 1,798
+     - 1,870 (W + 102)
+
+The dispatcher of ``bee11f8`` took a word only while its bit count before the dispatch of the same clock was at most 136, so every block over 104 bits cost a clock of its own. With the old RTL files in ``RTL_FILES`` the testbench fails all five lines at 6, 7 and 8 lanes, with ``line of 3392 words of 134-bit blocks took 4123 clocks, limit 3422`` as its first error, and ``make sim-pace`` stops with ``failed lane counts: 6 7 8``. The first line takes 1,102, 949 and 835 clocks on that RTL.

@@ -7,6 +7,10 @@ module demura_decoder_tb;
   localparam int MAX_WORDS = 4096;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int DECODE_CLOCK_LIMIT = 6804 / LANES;
+  localparam int LANE_CLOCKS = 8 * demura_pkg::BLOCKS_PER_LINE / LANES;
+  // The last write of a line comes 24 clocks after its last word. The 7
+  // clocks beyond that are for blocks still in the bit buffer at that word.
+  localparam int PACE_FILL = 30;
 
   localparam int TRANSFORM [8][8] = '{
     '{64, 64, 64, 64, 64, 64, 64, 64},
@@ -21,7 +25,9 @@ module demura_decoder_tb;
 
   typedef enum int {
     MIXED,
-    AVERAGE
+    AVERAGE,
+    EQUAL,
+    UNIFORM
   } line_kind_t;
 
   logic        clk = 1'b0;
@@ -277,12 +283,15 @@ module demura_decoder_tb;
   endfunction
 
   // one random block
-  function automatic void make_block(input line_kind_t kind, output bit block [$]);
+  function automatic void make_block(input line_kind_t kind, input int equal_length, output bit block [$]);
     bit pairs [$];
     int length;
     int choice;
     choice = random_below(10);
-    if (kind == AVERAGE) begin
+    if (kind == EQUAL || kind == UNIFORM) begin
+      length = kind == EQUAL ? equal_length : random_below(128);
+      random_pairs(pairs, length, 1'b0);
+    end else if (kind == AVERAGE) begin
       random_pairs(pairs, random_below(40), 1'b1);
       length = pairs.size() > 50 ? 50 : pairs.size();
       if (choice == 0) begin
@@ -318,7 +327,7 @@ module demura_decoder_tb;
   endfunction
 
   // line payload and expected words
-  task automatic build_line(input int line, input line_kind_t kind);
+  task automatic build_line(input int line, input line_kind_t kind, input int equal_length);
     bit block [$];
     int correction [8];
     int half;
@@ -329,7 +338,7 @@ module demura_decoder_tb;
     line_stream = {};
     for (int b = 0; b < demura_pkg::BLOCKS_PER_LINE; b++) begin
       array = b / demura_pkg::BLOCKS_PER_ARRAY;
-      make_block(kind, block);
+      make_block(kind, equal_length, block);
       append_bits(line_stream, block.size(), 7);
       foreach (block[k]) begin
         line_stream.push_back(block[k]);
@@ -356,11 +365,11 @@ module demura_decoder_tb;
     $display("line %0d: %0d words, %0.1f bits per block", line, source_count, real'(bits) / 810.0);
   endtask
 
-  task automatic start_line(input int line, input line_kind_t kind);
+  task automatic start_line(input int line, input line_kind_t kind, input int equal_length = 0);
     while (!half_free[line % 2]) begin
       @(posedge clk);
     end
-    build_line(line, kind);
+    build_line(line, kind, equal_length);
     @(negedge clk);
     source_index = 0;
     source_active = 1'b1;
@@ -374,8 +383,8 @@ module demura_decoder_tb;
     source_active = 1'b0;
   endtask
 
-  task automatic send_line(input int line, input line_kind_t kind);
-    start_line(line, kind);
+  task automatic send_line(input int line, input line_kind_t kind, input int equal_length = 0);
+    start_line(line, kind, equal_length);
     finish_line();
   endtask
 
@@ -396,6 +405,29 @@ module demura_decoder_tb;
     abandon_line = 11'(line);
     @(negedge clk);
     abandon_valid = 1'b0;
+  endtask
+
+  // One line on its own, words offered on every clock. Once the words
+  // outnumber the lane clocks, the line must end within the fill of the
+  // last word taken.
+  task automatic pace_line(input int line, input line_kind_t kind, input int equal_length = 0);
+    int half;
+    int clocks;
+    int limit;
+    string blocks;
+    half = line % 2;
+    send_line(line, kind, equal_length);
+    wait_complete(half, 2000);
+    if (complete_cycle[half] == 0) begin
+      return;
+    end
+    clocks = complete_cycle[half] - claim_cycle[half];
+    limit = (source_count > LANE_CLOCKS ? source_count : LANE_CLOCKS) + PACE_FILL;
+    blocks = kind == EQUAL ? $sformatf("%0d-bit blocks", equal_length + 7) : "blocks of 7 to 134 bits";
+    $display("decode clocks %0d for %0d lanes, %0d words of %s, W + %0d", clocks, LANES, source_count, blocks, clocks - source_count);
+    if (clocks > limit) begin
+      fail($sformatf("line of %0d words of %s took %0d clocks, limit %0d", source_count, blocks, clocks, limit));
+    end
   endtask
 
   int decode_clocks;
@@ -474,6 +506,17 @@ module demura_decoder_tb;
     end
     send_line(2, AVERAGE);
     wait_complete(0, 2000);
+
+    // long blocks at one word per clock
+    @(negedge clk);
+    frame_take = 1'b1;
+    @(negedge clk);
+    frame_take = 1'b0;
+    pace_line(0, EQUAL, 127);
+    pace_line(1, EQUAL, 123);
+    pace_line(2, EQUAL, 117);
+    pace_line(3, EQUAL, 103);
+    pace_line(4, UNIFORM);
 
     if (errors == 0) begin
       $display("BENCH PASS");
