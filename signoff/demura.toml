@@ -122,7 +122,8 @@ reason = "stream FIFO pointers in Gray code, of which one bit changes per move"
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_pix.sync_n", "u_reset_map.sync_n"]
-reason = "synchronized reset of each domain, seen by the other domain through a two-stage synchronizer"
+to = ["u_receiver.u_pix_reset_sync.meta", "u_receiver.u_map_reset_sync.meta"]
+reason = "synchronized reset of each domain, seen by the other domain only at the first stage of a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
