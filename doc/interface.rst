@@ -74,7 +74,7 @@ Ports
      - 1
      - out
      - clk_map
-     - a line was shown uncorrected since the last valid frame header
+     - set by an abandoned line or a stream error, cleared when a valid frame header is taken
    * - south
      - ``clk_pix``, ``clk_map``
      - 1 each
@@ -322,11 +322,11 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - both resets
      - every register is cleared. ``map_ready`` is low, ``map_underrun`` low, ``pixel_out_valid`` low. The FIFO pointers are cleared only here.
    * - ``rst_pix_n`` alone
-     - the clk_pix logic is cleared: decode, configuration (every valid flag), line control and the pixel path. ``pixel_out_*`` is low from the assertion. ``map_ready`` falls at the second or third clk_map edge after the assertion. Words accepted before then are flushed with the FIFO, and no word leaves the FIFO. After the release, ``map_ready`` rises only when the clk_map side has seen the clk_pix logic out of reset. The receiver then searches for a sync word, and pixels pass uncorrected until a complete configuration has been applied at a sof.
+     - the clk_pix logic is cleared: decode, configuration (every valid flag), line control and the pixel path. ``pixel_out_*`` is low from the assertion. ``map_ready`` falls at the second or third clk_map edge after the assertion, and ``map_underrun`` falls within four clk_map edges. Words accepted before then are flushed with the FIFO, and no word leaves the FIFO. After the release, ``map_ready`` rises only when the clk_map side has seen the clk_pix logic out of reset. The receiver then searches for a sync word, and pixels pass uncorrected until a complete configuration has been applied at a sof.
    * - ``rst_map_n`` alone
-     - ``map_ready`` and ``map_underrun`` are cleared at once. The clk_pix side sees the reset through a synchronizer, from the second or third clk_pix edge after the assertion, and words may leave the FIFO until then. The FIFO is then flushed by moving its read pointer to the write pointer, the receiver searches for the next sync word, the line being decoded is abandoned, and a configuration packet being loaded leaves its item invalid. The line buffer, the LUTs, the working gray levels and the pixel path run on.
+     - ``map_ready`` and ``map_underrun`` are cleared at once. The clk_pix side sees the reset through a synchronizer, from the second or third clk_pix edge after the assertion, and words may leave the FIFO until then. The FIFO is then flushed by moving its read pointer to the write pointer, the receiver searches for the next sync word, the line being decoded is abandoned, and a configuration packet being loaded leaves its item invalid. The line buffer, the LUTs, the working gray levels and the pixel path run on. Within five clk_map edges after ``rst_map_n`` rises, ``map_underrun`` shows the underrun level of the clk_pix side again, which only a valid frame header taken or a clk_pix reset clears.
 
-The logic behind every port is held while it is in reset: ``map_ready`` is low while either domain is in reset, and ``pixel_in_*`` is ignored while clk_pix is in reset. In the first clk_pix cycle after the release a pixel is captured, and in the first clk_map cycle with ``map_ready`` high a word is accepted.
+The logic behind every port is held while it is in reset. ``map_ready`` is low while ``rst_map_n`` is low, and from the second or third clk_map edge after ``rst_pix_n`` falls until the clk_map side has seen the clk_pix logic out of reset. After a reset the first word is accepted at the first clk_map edge with ``map_ready`` high. Pixels are captured from the third clk_pix edge after ``rst_pix_n`` rises, or the fourth if the rise meets an edge, and earlier pixels are ignored.
 
 Requests that meet
 ------------------
