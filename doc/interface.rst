@@ -105,7 +105,7 @@ A word is transferred on ``map_data`` at a rising edge of clk_map where ``map_va
 Pixel timing
 ------------
 
-A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. A sof must be captured more than seven clocks after the last active pixel of the previous frame, so that the previous frame has left ``pixel_out_*`` and vertical blanking has started. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the blanking that the source gives.
+A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. A sof must be captured more than seven clocks after the last active pixel of the previous frame, so that the previous frame has left ``pixel_out_*`` and vertical blanking has started. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the vertical blanking that the source gives, and line packets must keep up with the line time (see `Map stream`_).
 
 Every pixel leaves ``pixel_out_*`` exactly seven clocks after it was captured by the west input register, so the figure from input register to output register is 7 (``bench_pixel_latency``). Valid, sol and sof are delayed with the data, whether or not the pixel is corrected. ``pixel_out_rgb`` is 0 when ``pixel_out_valid`` is low.
 
@@ -261,7 +261,7 @@ Decoding
 
    (row ``u``, column ``n``). ``d[n]`` is the plane correction of column ``8j + n``.
 
-The stream must deliver a line packet of ``W`` words at least ``W - 810`` clocks of clk_pix before the line is due, because the decoder consumes at most one word per clk_pix clock and dispatches at most one block per clock. A map whose blocks average 32 bits or less is decoded at the full pace of 810 clocks per line plus a fill of about 30 clocks.
+The payload of line ``k`` is taken once half ``k mod 2`` of the line buffer is free, that is once line ``k - 2`` has been released or abandoned. Until then its first word waits, and the FIFO fills behind it until ``map_ready`` falls. Lines are decoded one after another, at one word or one block per clock, whichever is slower at that point of the packet. A packet of ``W`` words therefore takes ``M`` clocks, which is ``W`` if its blocks all have 32 bits or more and 810 if they all have 32 bits or fewer. If its first word is waiting when the half becomes free and the FIFO does not run empty, the half is complete ``M + 25`` clocks later. Line ``k`` is corrected if its half is complete at least 23 clocks before its sol is captured and, where line ``k - 1`` was corrected, the sol is captured at least 11 clocks after the last pixel of line ``k - 1``. At the panel's line time, with the 720 pixels of a line in consecutive clocks and a word offered at every clk_map edge, the decode keeps up with every line packet whose ``M`` is 1,183 or less, such as a packet of up to 1,183 words whose blocks all have 32 bits or more.
 
 Configuration
 -------------

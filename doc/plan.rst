@@ -83,7 +83,13 @@ Sign-off holds the slew at every clock pin to 150 ps at tt, and at every pin to 
 Main sizes
 ----------
 
-**Decode pace.** A lane takes eight clocks per block at one coefficient per clock, so ``LANES`` lanes decode the 810 blocks of a line in ``6480 / LANES`` clocks when the dispatcher hands out one block per clock. With ``LANES`` = 8 that is 810 clocks, plus a fill of about 30 clocks for the dispatcher, the lane pipeline and the write buses. The locked goal holds decode clocks times lanes within 6,804, which is 850 clocks at eight lanes. Eight lanes produce exactly two words per clock, which the two write buses carry. Nine lanes would produce 2.25 words per clock and need a third write bus as well as a 64-bit FIFO read side, so ``LANES`` is limited to 6 to 8 and the RTL refuses larger values.
+**Decode pace.** A lane takes eight clocks per block at one coefficient per clock, so ``LANES`` lanes decode the 810 blocks of a line in ``6480 / LANES`` clocks when the dispatcher hands out one block per clock. With ``LANES`` = 8 that is 810 clocks. The locked goal holds decode clocks times lanes within 6,804, which is 850 clocks at eight lanes. Eight lanes produce exactly two words per clock, which the two write buses carry. Nine lanes would produce 2.25 words per clock and need a third write bus as well as a 64-bit FIFO read side, so ``LANES`` is limited to 6 to 8 and the RTL refuses larger values.
+
+The dispatcher takes a payload word whenever 32 bits of its 168-bit buffer are free after the dispatch of the same clock, which holds even while a block of 134 bits is one bit short. A stretch of long blocks therefore goes at one word per clock and a stretch of short blocks at one block per clock, and a packet of ``W`` words takes ``M`` clocks, which is ``W`` where its blocks all have 32 bits or more and 810 where they all have 32 bits or fewer. The first word waits until the half is free, and the decoder takes it in the clock after it sees the free half, so the last block is dispatched ``M + 1`` clocks after the half is freed. The last word of the line is counted 24 clocks after that dispatch: the issue register, eight coefficients, the transform terms, eight columns, the value and product registers, the packing register, the arbiter's word register, the write bus and the count. The half is therefore complete ``M + 25`` clocks after it is freed.
+
+At the sol, line control's ``line_ready`` needs the half being read and all four prefetch entries holding the line. The reader starts a half in the clock in which it turns complete, and issues the first read of a group only at one phase of its four-clock cycle, so the first group is issued 1 to 4 clocks after the half turns complete. The second read of the fourth group follows 14 clocks after the first read of the first group, and an entry is ready 5 clocks after its second read (the bank's address register, the macro, the read data register and the two 16-bit halves). A line is thus ready at most 4 + 14 + 5 = 23 clocks after its half turns complete. Its fourth entry takes the slot of the last group of line ``k - 1``, which is freed while the last pixel of that line is in the west input register, so line ``k`` is ready at most 4 + 2 + 5 = 11 clocks after that pixel is captured.
+
+The half of line ``k`` is freed when the reader issues the last group of line ``k - 2``. It does so once the pixel side has taken that line's group 175, which puts the release 9 to 12 clocks before the last pixel of line ``k - 2`` is captured. At the panel's line time, with the 720 pixels of a line in consecutive clocks, the sol of line ``k`` is captured 2 x 1,185 - 719 = 1,651 clocks after that pixel. A packet that waits for its half is then complete at least 1,651 + 9 - 25 - ``M`` = 1,635 - ``M`` clocks before its sol, which meets the 23 clocks for ``M`` up to 1,612. Lines are decoded one after another, however, and each holds the decoder for ``M + 2`` clocks: one in which the parser reads the next packet header and no word is offered, and one in which the decoder sees the first word of the next line and claims its half. A half is freed once per line time, so the decode keeps up while ``M + 2`` is at most 1,185, that is for ``M`` up to 1,183, or line packets of up to 1,183 words of long blocks. Each line is then complete at least 452 clocks before its sol. The 429 clocks beyond the 23 let a single longer packet through, and shorter packets after it recover the delay.
 
 **Stream FIFO.** The FIFO holds 16 words. The pointer round trip is three clk_map and three clk_pix edges, about 68 ns or 5.4 clk_pix clocks, so a 16-word FIFO keeps one word per clk_pix clock flowing to the parser while the flash supplies 100 million words per second.
 
