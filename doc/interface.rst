@@ -105,7 +105,7 @@ A word is transferred on ``map_data`` at a rising edge of clk_map where ``map_va
 Pixel timing
 ------------
 
-A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. A sof must be captured more than seven clocks after the last active pixel of the previous frame, so that the previous frame has left ``pixel_out_*`` and vertical blanking has started. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the vertical blanking that the source gives, and line packets must keep up with the line time (see `Map stream`_).
+A line has exactly 720 pixels with ``pixel_in_valid`` high, and the first of them carries ``pixel_in_sol``. The first pixel of a frame carries ``pixel_in_sof`` as well. ``pixel_in_valid`` may drop for any number of clocks inside a line. A frame must have at least as many lines as its active line count (see `Frame alignment`_). A sof must be captured more than seven clocks after the last active pixel of the previous frame, so that the previous frame has left ``pixel_out_*`` and vertical blanking has started. The panel's line time is 1,185 clocks, and a frame has 1,125 line times, of which the active lines come first, so vertical blanking lasts 45 line times in normal operation. The block does not depend on these two figures, except that configuration must fit into the vertical blanking that the source gives, and line packets must keep up with the line time (see `Map stream`_).
 
 Every pixel leaves ``pixel_out_*`` exactly seven clocks after it was captured by the west input register, so the figure from input register to output register is 7 (``bench_pixel_latency``). Valid, sol and sof are delayed with the data, whether or not the pixel is corrected. ``pixel_out_rgb`` is 0 when ``pixel_out_valid`` is low.
 
@@ -284,7 +284,7 @@ Each configuration item (the gray levels, the quantizer steps, and the LUT of ea
      - LUT macro ``c``
      - written one entry per clock, only while the pixel side is in vertical blanking
 
-A frame is corrected if every valid flag is set at its sof. The LUT loader stops at the end of vertical blanking: the rest of an unfinished LUT packet is discarded and its flag stays clear, and a LUT packet that starts outside blanking is discarded whole. The sof pixel itself is compared against the gray levels that the sof copies. The line decisions of `Line timing and underrun`_ do not depend on the valid flags, so a frame that is not corrected still consumes its lines and raises ``map_underrun`` only for lines that were not ready.
+A frame is corrected if every valid flag is set at its sof. The LUT loader stops at the end of vertical blanking: the rest of an unfinished LUT packet is discarded and its flag stays clear, and a LUT packet that starts outside blanking is discarded whole, though its header still clears the LUT's flag. The sof pixel itself is compared against the gray levels that the sof copies. The line decisions of `Line timing and underrun`_ do not depend on the valid flags, so a frame that is not corrected still consumes its lines and raises ``map_underrun`` only for lines that were not ready.
 
 Frame alignment
 ---------------
@@ -306,6 +306,8 @@ Line timing and underrun
 A half is free, decoding (with its line number), complete, or being read. The decode side claims half ``k mod 2`` for line ``k`` when it is free, and the half is complete when all 1,620 words of the line are written. The reader reads line ``k`` into the prefetch FIFO once it has read all of line ``k - 1`` and line ``k`` is complete, and releases the half when it has read its last word.
 
 At the sol of line ``k`` the decision is final. Line ``k`` is corrected if its half is complete and its first four groups of corrections (16 columns) are in the prefetch FIFO. Otherwise line ``k`` is abandoned: it is shown uncorrected, its half is released at once, writes still in flight for it are ignored, the reader counts it as read and discards its entries, the decode side discards the rest of its blocks, and ``map_underrun`` rises. A line whose packet has not yet arrived at its sol is discarded when it arrives.
+
+Lines at or past the frame's active count, and every line of a frame whose sof found no header taken, are not decided. They pass unchanged and do not raise ``map_underrun``.
 
 ``map_underrun`` is set by an abandoned line or a stream error, and clears when the next valid frame header is taken. It reaches the clk_map register within four clk_map edges.
 
