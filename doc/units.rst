@@ -115,7 +115,7 @@ Decoder
      output logic [63:0] write_data
    );
 
-A line packet with line number ``N`` waits for ``half_free[N % 2]``, then ``claim_valid`` pulses with ``claim_line = N``, and its blocks are dispatched, one per clock at most, to free lanes, each with the step of its array taken at dispatch. A lane decodes one coefficient per clock and is clock-gated while idle. The arbiter holds one output word register per lane beside the lane's packing register, and sends at most two words per clock on the write buses ``x`` = 0 and 1 (``write_bank[3x +: 3]``, ``write_row[9x +: 9]``, ``write_data[32x +: 32]``), to two different banks, in round-robin order. A word is put on a bus only if its half is open (``half_open``) for its line (``half_line[11h +: 11]``), and is dropped otherwise. ``abandon_valid`` with ``abandon_line`` equal to the line in progress makes the dispatcher drop the rest of its payload. A line abandoned before its packet arrives is discarded when it arrives. ``frame_take`` discards every block and word in flight and restarts from line 0. ``pay_abort`` ends the line in progress without more words.
+``pay_line`` is valid with every payload word. ``half_free`` and ``half_open`` are levels, and ``claim_valid`` and ``abandon_valid`` are one-clock pulses. A line packet with line number ``N`` waits for ``half_free[N % 2]``, then ``claim_valid`` pulses with ``claim_line = N``, and its blocks are dispatched, one per clock at most, to free lanes, each with the step of its array taken at dispatch. A lane decodes one coefficient per clock and is clock-gated while idle. The arbiter holds one output word register per lane beside the lane's packing register, and sends at most two words per clock on the write buses ``x`` = 0 and 1 (``write_bank[3x +: 3]``, ``write_row[9x +: 9]``, ``write_data[32x +: 32]``), to two different banks, in round-robin order. A word is put on a bus only if its half is open (``half_open``) for its line (``half_line[11h +: 11]``), and is dropped otherwise. ``half_open`` is checked when a word is granted a write bus and the write follows one clock later, so a word can be written in the clock after its half closes. Line control does not count it. ``abandon_valid`` with ``abandon_line`` equal to the line in progress makes the dispatcher drop the rest of its payload. A line abandoned before its packet arrives is discarded when it arrives. Line control decides an abandon at the sol and pulses ``abandon_valid`` one clock later, so a packet of line ``N`` that reaches the decoder in the clock in which line ``N`` is abandoned may still be claimed. Line control refuses that claim, so none of its words is written. ``frame_take`` discards every block and word in flight and restarts from line 0. ``pay_abort`` ends the line in progress without more words.
 
 Pixel side
 ----------
