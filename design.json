@@ -68,7 +68,8 @@
       "+test=late_line",
       "+test=underrun",
       "+test=noconfig",
-      "+test=bigblocks"
+      "+test=bigblocks",
+      "+test=line_outside_frame,extra_lines,short_blanking,late_header,trailing_lines"
     ],
     "timescale": "1ns/1ps"
   },

@@ -95,6 +95,7 @@ module demura_tb;
   int stream_words;
 
   // run settings
+  string test_list;
   string test_name;
   int seed;
   real pix_period;
@@ -134,6 +135,7 @@ module demura_tb;
   int line_sol_edge [LINE_SLOTS];
   int line_done_edge [LINE_SLOTS];
   int frame_case [MAX_FRAMES];
+  int frame_active [MAX_FRAMES];
   bit frame_has_header [MAX_FRAMES];
   int abandoned_lines;
   int either_corrected;
@@ -150,6 +152,8 @@ module demura_tb;
   int patch_count;
   int patch_index [8];
   logic [31:0] patch_word [8];
+  int header_first;
+  int header_lines;
   int hold_delta [LINE_SLOTS];
   int slow_gap [LINE_SLOTS];
   int early_shift [LINE_SLOTS];
@@ -192,10 +196,23 @@ module demura_tb;
   endfunction
 
   function automatic logic [31:0] word_at(int i);
+    logic [31:0] info;
     for (int n = 0; n < patch_count; n++) begin
       if (patch_index[n] == i) return patch_word[n];
     end
+
+    // frame header sent with another active line count
+    if (header_first >= 0 && (i == header_first + 1 || i == header_first + 2)) begin
+      info = {stream_mem[header_first + 1][31:28], 12'(header_lines), stream_mem[header_first + 1][15:0]};
+      return (i == header_first + 1) ? info : ~{info[15:0], info[31:16]};
+    end
     return stream_mem[i];
+  endfunction
+
+  // reset length of 16 cycles of the slower clock
+  function automatic int reset_clocks();
+    if (16.0 * MAP_PERIOD > 16.0 * pix_period) return int'(16.0 * MAP_PERIOD / pix_period + 0.999);
+    return 16;
   endfunction
 
   function automatic bit is_patched(int i);
@@ -510,8 +527,9 @@ module demura_tb;
     end
   endtask
 
-  task automatic note_blank();
-    if (!pixel_in_blank && blank_due_edge > 0 && pix_edge >= blank_due_edge) begin
+  // ahead of 1 judges the edge that captures the pixel driven now
+  task automatic note_blank(input int ahead = 0);
+    if (!pixel_in_blank && blank_due_edge > 0 && pix_edge + ahead >= blank_due_edge) begin
       pixel_in_blank = 1'b1;
       if (header_pending) take_header();
     end
@@ -521,6 +539,7 @@ module demura_tb;
     int id;
     id = slot(b, k);
     if (line_req[id] != REQ_AUTO) return line_req[id];
+    if (k >= frame_active[b]) return REQ_PASS;
     if (!frame_has_header[b]) return REQ_PASS_FAULT;
     if (line_done_edge[id] == 0) return frame_flag(frame_case[b]) ? REQ_ABANDON : REQ_PASS_FAULT;
     if (pix_edge + 1 - line_done_edge[id] < EARLY_MARGIN) return REQ_EITHER;
@@ -536,15 +555,20 @@ module demura_tb;
     end
   endtask
 
-  // a cut ends the frame with a reset at the given line and column
+  // A cut ends the frame with a reset at the given line and column. Lines from active on
+  // follow the frame's last active line, and a short tail ends the frame at its last pixel.
   task automatic drive_frame(input int b, input int cf, input bit gaps = 0,
                              input int cut_line = -1, input int cut_column = 0, input int cut_kind = 0,
-                             input int cut_clocks = 40);
+                             input int cut_clocks = 40, input int lines = 0, input int active = 0,
+                             input bit short_tail = 1'b0);
     int column;
     int id;
     int gap_budget;
+    if (lines == 0) lines = case_lines;
+    if (active == 0) active = lines;
     frame_case[b] = cf;
-    for (int k = 0; k < case_lines; k++) begin
+    frame_active[b] = active;
+    for (int k = 0; k < lines; k++) begin
       id = slot(b, k);
       column = 0;
       gap_budget = gaps ? 300 : 0;
@@ -562,6 +586,7 @@ module demura_tb;
         if (column < PIXELS && !(column > 0 && gap_budget > 0 && $urandom_range(7, 0) == 0)) begin
           if (column == 0) begin
             if (k == 0) begin
+              note_blank(1);
               pixel_in_blank = 1'b0;
               blank_due_edge = 0;
               frame_has_header[b] = header_since_reset;
@@ -580,13 +605,14 @@ module demura_tb;
           end
           drive_frame_id = b;
           drive_line_id = id;
-          drive_index = (cf * case_lines + k) * PIXELS + column;
+          drive_index = (cf * case_lines + k % case_lines) * PIXELS + column;
           pixel_in_valid = 1'b1;
           pixel_in_rgb = pixel_mem[drive_index][29:0];
           pixel_in_sol = (column == 0);
           pixel_in_sof = (column == 0 && k == 0);
           column++;
-          if (column == PIXELS && k == case_lines - 1) blank_due_edge = pix_edge + 1 + 8;
+          if (column == PIXELS && k == active - 1) blank_due_edge = pix_edge + 1 + 8;
+          if (column == PIXELS && k == lines - 1 && short_tail) break;
         end else begin
           if (column > 0 && column < PIXELS) gap_budget--;
           pixel_in_valid = 1'b0;
@@ -598,6 +624,34 @@ module demura_tb;
       if (column != PIXELS) fail("bench could not place 720 pixels in a line");
     end
     frames_done++;
+  endtask
+
+  // a line with its sol but outside any frame, so it must pass uncorrected
+  task automatic drive_loose_line(input int b, input int cf, input int k);
+    int id;
+    id = slot(b, k);
+    frame_case[b] = cf;
+    line_final[id] = REQ_PASS;
+    line_mask[id] = 3;
+    for (int t = 0; t < line_clocks; t++) begin
+      @(negedge clk_pix);
+      note_blank();
+      if (t < PIXELS) begin
+        if (t == 0) line_sol_edge[id] = pix_edge + 1;
+        drive_frame_id = b;
+        drive_line_id = id;
+        drive_index = (cf * case_lines + k % case_lines) * PIXELS + t;
+        pixel_in_valid = 1'b1;
+        pixel_in_rgb = pixel_mem[drive_index][29:0];
+        pixel_in_sol = (t == 0);
+        pixel_in_sof = 1'b0;
+      end else begin
+        pixel_in_valid = 1'b0;
+        pixel_in_sol = 1'b0;
+        pixel_in_sof = 1'b0;
+        pixel_in_rgb = 30'($urandom);
+      end
+    end
   endtask
 
   // the sender shares rst_map_n, so it drops its word in that reset and holds it in any other
@@ -650,9 +704,11 @@ module demura_tb;
 
   // b is the pixel frame that shows this map frame, or -1 for none. A reset cuts the
   // frame short after the word it holds is accepted, and stop then gives its index.
-  // The word at pause_index is held back until after the sof of b.
+  // The word at pause_index is held back until after the sof of b. An active count above
+  // 0 replaces that of the header, and the frame then ends with line packet active - 1.
   task automatic send_frame(input int sf, input int b, input int mode, output int stop,
-                            input int last_line = -1, input int pause_index = -1, input bit send_luts = 1'b1);
+                            input int last_line = -1, input int pause_index = -1, input bit send_luts = 1'b1,
+                            input bit send_config = 1'b1, input int active = 0);
     int first;
     int header;
     int last;
@@ -663,14 +719,16 @@ module demura_tb;
     send_serial++;
     map_cut = 1'b0;
     stop = -1;
-    if (last_line < 0) last_line = case_lines - 1;
     first = sync_index(sf);
+    header_first = (active > 0) ? first : -1;
+    header_lines = active;
+    if (last_line < 0) last_line = ((active > 0) ? active : case_lines) - 1;
     header_clean = !(is_patched(first) || is_patched(first + 1) || is_patched(first + 2));
     next_packet = first + 3;
     for (int i = first; i < line_header(sf, 0); i++) begin
       if (i == next_packet) begin
         next_packet = i + 1 + int'(stream_mem[i][15:0]);
-        if (!send_luts && stream_mem[i][31:28] == TYPE_LUT) begin
+        if (!send_config || (!send_luts && stream_mem[i][31:28] == TYPE_LUT)) begin
           i = next_packet - 1;
           continue;
         end
@@ -801,7 +859,7 @@ module demura_tb;
       $finish;
     end else begin
       $display("BENCH FAIL");
-      $fatal(1, "%0d errors in %s", errors, test_name);
+      $fatal(1, "%0d errors in %s", errors, test_list);
     end
   endtask
 
@@ -926,8 +984,7 @@ module demura_tb;
     kinds[0] = RESET_BOTH;
     kinds[1] = RESET_PIX;
     kinds[2] = RESET_MAP;
-    length = 16;
-    if (16.0 * MAP_PERIOD > 16.0 * pix_period) length = int'(16.0 * MAP_PERIOD / pix_period + 0.999);
+    length = reset_clocks();
     go = 0;
     cut_serial = 0;
     start_run("basic", length);
@@ -1160,7 +1217,211 @@ module demura_tb;
     if (abandoned_lines == 0) fail("the slow line was not late");
   endtask
 
+  task automatic run_line_outside_frame();
+    int stop;
+    int active;
+    int loose;
+    real first_sol;
+    start_run("workload", reset_clocks());
+    active = $urandom_range(5, 3);
+    loose = $urandom_range(3, 1);
+    fork
+      begin
+        // lines of a frame whose sof came before the reset
+        drive_idle($urandom_range(400, 100));
+        for (int k = 0; k < loose; k++) begin
+          if (k == 0) first_sol = $realtime;
+          drive_loose_line(MAX_FRAMES - 1, 1, case_lines - loose + k);
+        end
+        drive_idle(8000);
+        drive_frame(0, 0, 1'b0, -1, 0, 0, 40, active);
+        drive_idle(2 * LINE_CLOCKS);
+      end
+      begin
+        send_frame(0, 0, FAST, stop, -1, -1, 1'b1, 1'b1, active);
+      end
+    join
+    if (take_time < 0.0 || take_time > first_sol) fail("the frame header was not taken before the first loose sol");
+    if (either_passed != 0 || abandoned_lines != 0) fail("a line of the frame was not corrected");
+  endtask
+
+  // The last frame has no lines past its count, because no header follows it (see trailing_lines).
+  task automatic run_extra_lines();
+    int stop;
+    int active [5];
+    int lines [5];
+    start_run("workload");
+    for (int b = 0; b < 5; b++) begin
+      active[b] = $urandom_range(4, 2);
+      lines[b] = (b < 4) ? active[b] + $urandom_range(3, 1) : active[b];
+      if (verbose) $display("frame %0d: %0d lines, %0d active", b, lines[b], active[b]);
+    end
+    fork
+      begin
+        drive_idle(5 * LINE_CLOCKS);
+        for (int b = 0; b < 5; b++) begin
+          drive_frame(b, b % 2, 1'b1, -1, 0, 0, 40, lines[b], active[b]);
+          drive_idle(4 * LINE_CLOCKS);
+        end
+      end
+      begin
+        // a header of two lines would otherwise follow its own frame's header in the same blanking
+        for (int b = 0; b < 5; b++) begin
+          if (b > 0) wait (line_sol_edge[slot(b - 1, 1)] != 0);
+          send_frame(b % 2, b, SUSTAINED, stop, -1, -1, 1'b1, 1'b1, active[b]);
+        end
+      end
+    join
+    if (either_passed != 0 || abandoned_lines != 0) fail("an active line was not corrected");
+  endtask
+
+  // no header is taken after the last active line, so the lines past the count follow no take
+  task automatic run_trailing_lines();
+    int stop;
+    int active;
+    int lines;
+    start_run("workload");
+    active = $urandom_range(4, 2);
+    lines = active + $urandom_range(3, 1);
+    fork
+      begin
+        drive_idle(5 * LINE_CLOCKS);
+        drive_frame(0, 0, 1'b1, -1, 0, 0, 40, lines, active);
+        drive_idle(5 * LINE_CLOCKS);
+        drive_frame(1, 1, 1'b1, -1, 0, 0, 40, active);
+        drive_idle(2 * LINE_CLOCKS);
+      end
+      begin
+        send_frame(0, 0, SUSTAINED, stop, -1, -1, 1'b1, 1'b1, active);
+        wait (line_sol_edge[slot(0, lines - 1)] != 0);
+        wait (pix_edge >= line_sol_edge[slot(0, lines - 1)] + LINE_CLOCKS);
+        send_frame(1, 1, SUSTAINED, stop, -1, -1, 1'b1, 1'b1, active);
+      end
+    join
+    if (either_passed != 0 || abandoned_lines != 0) fail("an active line was not corrected");
+  endtask
+
+  // every sof after the first is captured eight clocks after the last active pixel
+  task automatic run_short_blanking();
+    int stop;
+    start_run("headerlike");
+
+    // The header is taken in the clock of the sof, so line 0 is late and line 1 may be. The rest
+    // of their packets is discarded first, so the last word of line 2 is accepted only about
+    // 120 clocks before its sol.
+    for (int b = 1; b < 4; b++) begin
+      line_req[slot(b, 0)] = REQ_ABANDON;
+      line_req[slot(b, 1)] = REQ_EITHER;
+      line_req[slot(b, 2)] = REQ_CORR;
+      line_req[slot(b, 3)] = REQ_CORR;
+    end
+    fork
+      begin
+        drive_idle(5 * LINE_CLOCKS);
+        for (int b = 0; b < 4; b++) begin
+          drive_frame(b, b % 2, 1'b1, -1, 0, 0, 40, 0, 0, b < 3);
+          if (b < 3) drive_idle(7);
+        end
+        drive_idle(2 * LINE_CLOCKS);
+      end
+      begin
+        send_frame(0, 0, SUSTAINED, stop);
+        for (int b = 1; b < 4; b++) send_frame(b % 2, b, SUSTAINED, stop, -1, -1, 1'b1, 1'b0);
+      end
+    join
+    if (verbose) begin
+      for (int b = 1; b < 4; b++) begin
+        $display("frame %0d: line 2 packet %0d clocks before its sol, line 3 %0d", b,
+                 line_sol_edge[slot(b, 2)] - line_done_edge[slot(b, 2)], line_sol_edge[slot(b, 3)] - line_done_edge[slot(b, 3)]);
+      end
+    end
+  endtask
+
+  // the first frame starts before any header and has ended when its header arrives
+  task automatic run_late_header();
+    int stop;
+    int active;
+    int delay;
+    int sent_edge;
+    start_run("workload");
+    active = $urandom_range(4, 2);
+    delay = $urandom_range(2000, 20);
+    sent_edge = 0;
+
+    // the header reaches the block 8,000 clocks ahead of the sof, time for the configuration and two lines
+    line_req[slot(1, 0)] = REQ_CORR;
+    line_req[slot(1, 1)] = REQ_CORR;
+    fork
+      begin
+        drive_idle(100);
+        drive_frame(0, 2, 1'b0, -1, 0, 0, 40, active);
+        while (sent_edge == 0 || pix_edge < sent_edge + 8000) drive_idle(1);
+        drive_frame(1, 0, 1'b0, -1, 0, 0, 40, active);
+        drive_idle(5 * LINE_CLOCKS);
+        drive_frame(2, 1, 1'b0, -1, 0, 0, 40, active);
+        drive_idle(2 * LINE_CLOCKS);
+      end
+      begin
+        wait (line_sol_edge[slot(0, active - 1)] != 0);
+        wait (pix_edge >= line_sol_edge[slot(0, active - 1)] + PIXELS - 1 + delay);
+        sent_edge = pix_edge;
+        send_frame(0, 1, SUSTAINED, stop, -1, -1, 1'b1, 1'b1, active);
+        wait (line_sol_edge[slot(1, 1)] != 0);
+        send_frame(1, 2, SUSTAINED, stop, -1, -1, 1'b1, 1'b1, active);
+      end
+    join
+    if (either_passed != 0 || abandoned_lines != 0) fail("a line after the late header was not corrected");
+  endtask
+
+  // bench state of one run
+  task automatic clear_run();
+    line_clocks = LINE_CLOCKS;
+    drive_line_id = 0;
+    drive_index = 0;
+    drive_frame_id = 0;
+    frames_done = 0;
+    pixel_in_blank = 1'b1;
+    blank_due_edge = 0;
+    abandoned_lines = 0;
+    either_corrected = 0;
+    either_passed = 0;
+    map_cut = 1'b0;
+    patch_count = 0;
+    header_first = -1;
+    header_lines = 0;
+    for (int h = 0; h < 2; h++) begin
+      half_first_rise[h] = 0;
+      half_writes[h] = 0;
+      half_done_rise[h] = 0;
+      half_measured[h] = 1'b0;
+    end
+    fault_time = 0.0;
+    take_time = -1.0;
+    header_pending = 1'b0;
+    header_since_reset = 1'b0;
+    underrun_allowed = 1'b1;
+    flush_pixels();
+    for (int n = 0; n < LINE_SLOTS; n++) begin
+      line_req[n] = REQ_AUTO;
+      line_final[n] = REQ_PASS;
+      line_mask[n] = 3;
+      line_sol_edge[n] = 0;
+      line_done_edge[n] = 0;
+      hold_delta[n] = NO_HOLD;
+      slow_gap[n] = 0;
+      early_shift[n] = NO_HOLD;
+    end
+    for (int n = 0; n < MAX_FRAMES; n++) begin
+      frame_case[n] = 0;
+      frame_active[n] = 0;
+      frame_has_header[n] = 1'b0;
+    end
+  endtask
+
   initial begin : main
+    string remaining;
+    int cut;
+    int runs;
     clk_pix = 1'b0;
     clk_map = 1'b0;
     rst_pix_n = 1'b0;
@@ -1181,65 +1442,26 @@ module demura_tb;
     pix_held = 1'b1;
     check_on = 1'b0;
     max_latency = 0;
-    line_clocks = LINE_CLOCKS;
-    drive_line_id = 0;
-    drive_index = 0;
-    drive_frame_id = 0;
-    frames_done = 0;
-    pixel_in_blank = 1'b1;
-    blank_due_edge = 0;
-    abandoned_lines = 0;
-    either_corrected = 0;
-    either_passed = 0;
     map_ready_pre = 1'b0;
     map_edges_since_pix_assert = 0;
     map_edges_since_pix_release = 0;
-    map_cut = 1'b0;
     send_serial = 0;
     accepted_index = -1;
     accepted_serial = -1;
-    patch_count = 0;
     decode_clocks = 0;
     pix_rises = 0;
-    for (int h = 0; h < 2; h++) begin
-      half_first_rise[h] = 0;
-      half_writes[h] = 0;
-      half_done_rise[h] = 0;
-      half_measured[h] = 1'b0;
-    end
-    fault_time = 0.0;
-    take_time = -1.0;
-    header_pending = 1'b0;
-    header_since_reset = 1'b0;
-    underrun_allowed = 1'b1;
     reset_serial = 0;
     rate_total = 0;
     rate_corrected = 0;
     for (int n = 0; n < 16; n++) begin
-      cap_valid[n] = 1'b0;
-      cap_sol[n] = 1'b0;
-      cap_sof[n] = 1'b0;
       cap_rgb[n] = '0;
       cap_line[n] = 0;
       cap_index[n] = 0;
       cap_frame[n] = 0;
     end
-    for (int n = 0; n < LINE_SLOTS; n++) begin
-      line_req[n] = REQ_AUTO;
-      line_final[n] = REQ_PASS;
-      line_mask[n] = 3;
-      line_sol_edge[n] = 0;
-      line_done_edge[n] = 0;
-      hold_delta[n] = NO_HOLD;
-      slow_gap[n] = 0;
-      early_shift[n] = NO_HOLD;
-    end
-    for (int n = 0; n < MAX_FRAMES; n++) begin
-      frame_case[n] = 0;
-      frame_has_header[n] = 1'b0;
-    end
+    clear_run();
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("map_phase_ns=%f", map_phase)) map_phase = 3.1;
@@ -1255,20 +1477,37 @@ module demura_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "basic": run_basic();
-      "reset_pix": run_reset_pix();
-      "reset_map": run_reset_map();
-      "reset_min": run_reset_min();
-      "stream_error": run_stream_error();
-      "headerlike": run_headerlike();
-      "late_line": run_late_line();
-      "underrun": run_underrun();
-      "noconfig": run_clean("noconfig", 1'b0);
-      "bigblocks": run_clean("bigblocks", 1'b0);
-      default: fail({"unknown test ", test_name});
-    endcase
+    // a list of runs separated by commas runs in turn, each from its own reset
+    remaining = test_list;
+    runs = 0;
+    while (remaining.len() > 0) begin
+      cut = 0;
+      while (cut < remaining.len() && remaining[cut] != ",") cut++;
+      test_name = remaining.substr(0, cut - 1);
+      remaining = (cut < remaining.len()) ? remaining.substr(cut + 1, remaining.len() - 1) : "";
+      if (runs > 0) clear_run();
+      runs++;
+      if (verbose) $display("%0.1f ns: run %s", $realtime, test_name);
+      case (test_name)
+        "workload": run_workload();
+        "basic": run_basic();
+        "reset_pix": run_reset_pix();
+        "reset_map": run_reset_map();
+        "reset_min": run_reset_min();
+        "stream_error": run_stream_error();
+        "headerlike": run_headerlike();
+        "late_line": run_late_line();
+        "underrun": run_underrun();
+        "noconfig": run_clean("noconfig", 1'b0);
+        "bigblocks": run_clean("bigblocks", 1'b0);
+        "line_outside_frame": run_line_outside_frame();
+        "extra_lines": run_extra_lines();
+        "trailing_lines": run_trailing_lines();
+        "short_blanking": run_short_blanking();
+        "late_header": run_late_header();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 
