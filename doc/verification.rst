@@ -35,9 +35,9 @@ The expected value of every output pixel is taken from the capture seven edges b
    * - ``map_underrun``
      - low at once on ``rst_map_n``, high within 12 clk_map edges of an abandoned line, and low from the first sof after a frame header taken later than the last fault
 
-The decision for each line is made by the testbench at its sol from what it saw at the map port. A line of a corrected frame must be corrected when the last payload word of its packet was accepted at least 150 clocks before the sol. It must be abandoned, uncorrected and with ``map_underrun`` raised, when that word had not been accepted by the sol. In between, the line may go either way, but every pixel of it must agree with one outcome. A frame whose sof came before any frame header was taken since the clk_pix reset must be uncorrected. Runs that corrupt the stream state their decisions line by line.
+The decision for each line is made by the testbench at its sol from what it saw at the map port. A line of a corrected frame must be corrected when the last payload word of its packet was accepted at least 150 clocks before the sol. It must be abandoned, uncorrected and with ``map_underrun`` raised, when that word had not been accepted by the sol. In between, the line may go either way, but every pixel of it must agree with one outcome. A frame whose sof came before any frame header was taken since the clk_pix reset must be uncorrected. Lines of a frame from the active count of its header on, and lines whose sol comes before the first sof after a clk_pix reset, must pass uncorrected and are not faults. Runs that corrupt the stream state their decisions line by line.
 
-A fault is an abandoned line, a line that may be abandoned, a corrupted word, or a reset. ``map_underrun`` may be high from a fault until the first sof after the next frame header is taken. A header accepted while the pixel side is in blanking is taken at once. Otherwise it is taken when blanking starts.
+A fault is an abandoned line, a line that may be abandoned, a corrupted word, or a reset. ``map_underrun`` may be high from a fault until the first sof after the next frame header is taken. A header accepted while the pixel side is in blanking is taken at once. Otherwise it is taken when blanking starts, and a sof captured at the edge that starts blanking follows the take.
 
 Runs
 ----
@@ -93,6 +93,32 @@ Runs
      - case ``bigblocks``, sustained pacing
      - every line corrected
      -
+   * - ``+test=line_outside_frame``
+     - case ``workload``, both resets for the minimum of 16 cycles of each clock, then one to three lines with a sol and no sof, 465 idle clocks apart, while the first frame header (frame 0 with an active count of 3 to 5) and its LUTs load in the fast pacing. A frame of that count follows 8,000 clocks after the last of those lines
+     - the header taken before the first loose sol, loose lines uncorrected, every line of the frame corrected, ``map_underrun`` low throughout
+     -
+   * - ``+test=extra_lines``
+     - case ``workload``, frames 0 and 1 in turn with active counts of 2 to 4 in their headers, five pixel frames of which the first four carry one to three lines past that count, sustained pacing with each header held during the frame before, four line times of blanking after the last line
+     - lines past the count uncorrected, every active line corrected, ``map_underrun`` low throughout
+     -
+   * - ``+test=short_blanking``
+     - case ``headerlike``, four frames with gaps in ``pixel_in_valid``, configuration only before the first, each next header held during the frame before, and the sofs of frames 1 to 3 captured eight clocks after the last active pixel
+     - line 0 of frames 1 to 3 abandoned, line 1 either way, lines 2 and 3 corrected with their own map frame
+     -
+   * - ``+test=late_header``
+     - case ``workload``, a frame of 2 to 4 lines before any frame header, then the header with that count 20 to 2,000 clocks after its last pixel, with configuration and lines, and the next map frame. The next sof comes 8,000 clocks after the header
+     - first frame uncorrected, the next two corrected, ``map_underrun`` low from the second sof
+     -
+   * - ``+test=trailing_lines``
+     - case ``workload``, a frame with an active count of 2 to 4 and one to three lines past it, with no header taken before those lines, then the next header and frame
+     - lines past the count uncorrected, next frame corrected. Fails on the present RTL (see below)
+     -
+
+Counts and delays in the last five runs are drawn from ``+seed``. ``+test`` also takes a list of runs separated by commas, which run in turn in one simulation, each from its own reset of both domains. The sign-off command takes at most twelve runs, so the last entry of ``design.json`` holds these five together.
+
+Each of the first four of these runs failed on the RTL of ``bee11f8`` and passes on that of ``c3dfe81``, from seeds 1 to 10, and from two more seeds at each of three other clk_map phases, in the team's simulator, and from seed 1 in Verilator. On ``bee11f8`` the loose sols and the lines past the count abandon the next map frame's first lines with ``map_underrun`` raised. A header held through a blanking of eight clocks is not taken before the sof, so lines 2 and 3 of frames 1 to 3 are uncorrected, and the late header is held through the next frame. The checks at the end of ``line_outside_frame`` and ``extra_lines`` failed once on copies of the testbench that slowed one line packet to a word per eight clk_map cycles, and the check of the take before the first loose sol failed on a copy that started the loose lines one clock after the reset.
+
+``trailing_lines`` passes on ``bee11f8`` and fails on ``c3dfe81``. From the second pixel on, every line past the count leaves with a correction that matches neither the input nor ``expect.hex``, and the assertion on the prefetch FIFO in ``demura_correction_reader.sv`` fails, where Verilator stops. Line control keeps ``line_accepted`` from the frame's last active line, because a sol outside a frame no longer updates it, and only a frame take clears it. In ``extra_lines`` the next header is taken when blanking starts, so those lines pass. A copy of the RTL that clears ``line_accepted`` at a sol outside a frame passed all sixteen runs from three seeds. The RTL is left as it is, and the run stays in the list as an open failure.
 
 Figures
 -------
@@ -135,10 +161,10 @@ Plusargs
      - Use
    * - ``+test=NAME``
      - ``workload``
-     - run to perform
+     - run to perform, or runs separated by commas
    * - ``+seed=N``
      - 1
-     - seed for pixel gaps and idle bus values
+     - seed for pixel gaps, idle bus values, and the counts and delays of the port runs
    * - ``+period_ns=R``
      - 12.5
      - clk_pix period
@@ -158,6 +184,7 @@ Rules taken where the specification is silent
 - A frame whose sof comes before any frame header has been taken since the clk_pix reset is shown uncorrected, and ``map_underrun`` may rise during it but need not.
 - A frame header with a bad check word is not a stream error by itself, as in the model. Its frame is lost, so its lines are abandoned at their sols.
 - Words accepted in the clk_map edges before ``map_ready`` falls after ``rst_pix_n`` are lost, so the sender starts again from a frame header after every reset. After ``rst_pix_n`` alone in ``headerlike`` it sends the rest of the cut packet first.
+- The specification gives no pace for discarding the rest of an abandoned line's packet. ``short_blanking`` requires line 2 to be corrected after the rest of lines 0 and 1 was discarded, and the last word of line 2 is accepted only about 120 clocks before its sol, so a much slower discard would fail the run.
 - The sof of a frame is captured more than seven clocks after the last active pixel of the frame before it, so that pixel has left ``pixel_out_*`` first. Otherwise vertical blanking, as the specification defines it, would start inside the new frame, and the specification does not say how that frame's lines are decided.
 
 Running
@@ -171,7 +198,7 @@ The bench is built with the kit cell models and the SRAM models in ``tb/models``
      tb/models/sram_monitor_pkg.sv tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
    obj_dir/Vdemura_tb +test=workload +period_ns=12.5
 
-The same file list runs in the team's simulator (see ``tools/``). All eleven runs take about 8 seconds together in Verilator.
+The same file list runs in the team's simulator (see ``tools/``). The twelve entries of ``design.json`` take about 8 seconds together in Verilator.
 
 Mutant check
 ------------
