@@ -111,14 +111,14 @@ Runs
      -
    * - ``+test=trailing_lines``
      - case ``workload``, a frame with an active count of 2 to 4 and one to three lines past it, with no header taken before those lines, then the next header and frame
-     - lines past the count uncorrected, next frame corrected. Fails on the present RTL (see below)
+     - lines past the count uncorrected, next frame corrected
      -
 
 Counts and delays in the last five runs are drawn from ``+seed``. ``+test`` also takes a list of runs separated by commas, which run in turn in one simulation, each from its own reset of both domains. The sign-off command takes at most twelve runs, so the last entry of ``design.json`` holds these five together.
 
 Each of the first four of these runs failed on the RTL of ``bee11f8`` and passes on that of ``c3dfe81``, from seeds 1 to 10, and from two more seeds at each of three other clk_map phases, in the team's simulator, and from seed 1 in Verilator. On ``bee11f8`` the loose sols and the lines past the count abandon the next map frame's first lines with ``map_underrun`` raised. A header held through a blanking of eight clocks is not taken before the sof, so lines 2 and 3 of frames 1 to 3 are uncorrected, and the late header is held through the next frame. The checks at the end of ``line_outside_frame`` and ``extra_lines`` failed once on copies of the testbench that slowed one line packet to a word per eight clk_map cycles, and the check of the take before the first loose sol failed on a copy that started the loose lines one clock after the reset.
 
-``trailing_lines`` passes on ``bee11f8`` and fails on ``c3dfe81``. From the second pixel on, every line past the count leaves with a correction that matches neither the input nor ``expect.hex``, and the assertion on the prefetch FIFO in ``demura_correction_reader.sv`` fails, where Verilator stops. Line control keeps ``line_accepted`` from the frame's last active line, because a sol outside a frame no longer updates it, and only a frame take clears it. In ``extra_lines`` the next header is taken when blanking starts, so those lines pass. A copy of the RTL that clears ``line_accepted`` at a sol outside a frame passed all sixteen runs from three seeds. The RTL is left as it is, and the run stays in the list as an open failure.
+``trailing_lines`` was added for a fault of the first form of the line count mend (commit ``049a69a``). It passes on ``bee11f8``, failed on ``c3dfe81``, and passes on the present RTL. On ``c3dfe81`` every line past the count left with a correction from its second pixel on, and the assertion on the prefetch FIFO in ``demura_correction_reader.sv`` failed, because a sol outside a frame no longer updated ``line_accepted``. Line control now takes ``line_accepted`` from the decision at every sol. With that RTL the sixteen runs pass from seed 1, and the five runs of the last entry from seeds 2 to 6, in the team's simulator.
 
 Figures
 -------

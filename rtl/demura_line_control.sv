@@ -187,9 +187,12 @@ module demura_line_control (
       // starts the next map frame from line 0
       if (sol_now && (sof_now || frame_open)) begin
         line_count <= (line_now == 12'hFFF) ? line_now : line_now + 12'd1;
-        line_accepted <= accept;
       end else if (frame_take) begin
         line_count <= '0;
+      end
+      if (sol_now) begin
+        line_accepted <= accept;
+      end else if (frame_take) begin
         line_accepted <= 1'b0;
       end
       abandon_valid <= abandon;
