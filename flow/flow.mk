@@ -44,6 +44,16 @@ export PLACE_DENSITY = 0.55
 # that cross a macro row find free tracks there. The limit is lifted before legalization.
 export GAP_MAX_DENSITY = 0.20
 export SCAN_CHAIN_COUNT = 8
+# Seed of global placement. The overflow of the placed layout's global route moves by orders of
+# magnitude between seeds and with small changes of the netlist (runs/placement_seed.rst): on the
+# netlist of 3cadd85, revision A gave 2,283, 2,529, 15,661 and 1 tracks with seeds 1 to 4, and revision
+# B gave 3,891 with seed 1 and from 4,483 to 28,181 or a column over its density limit with seeds 2
+# to 14. Each revision takes the best draw.
+ifeq ($(REVISION),B)
+export PLACE_SEED = 1
+else
+export PLACE_SEED = 4
+endif
 
 # clock tree and repair
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
@@ -153,7 +163,7 @@ export PNR_THREADS
 FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
   MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE REVB_NORTH_MARGIN_MIN TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
-PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT
+PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT PLACE_SEED
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING CLOCK_MACRO_REATTACH \
   EARLY_CLOCK_REGISTERS EARLY_CLOCK_BUFFER EARLY_CLOCK_ADVANCE

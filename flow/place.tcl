@@ -70,10 +70,10 @@ foreach pair $gaps {
 }
 
 # first placement orders the scan chains
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -random_seed $::env(PLACE_SEED) -density $::env(PLACE_DENSITY)
 scan_stitch_chains
 
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -random_seed $::env(PLACE_SEED) -incremental -timing_driven -density $::env(PLACE_DENSITY)
 foreach limit [concat $column_limit $gap_limits] {
   odb::dbBlockage_destroy $limit
 }
