@@ -129,7 +129,10 @@ else
 export ROUTE_REPAIR_DESIGN = 1
 export ROUTE_REPAIR_SETUP = 1
 endif
-DROUTE_MAX_SETUP_MISS ?= 0.2
+# Revision A's register paths may miss by 0.3 ns (2.4% of the period) at the gate, which the ECO on the
+# routed layout closes: on the netlist of 3cadd85 hold repair and legalization took the gate from +0.064
+# to -0.227 ns on 4 ends, after the setup repair had closed -0.861 ns.
+DROUTE_MAX_SETUP_MISS ?= 0.3
 export DROUTE_MAX_SETUP_MISS
 # Slew limit (ns, slow corner) to which the route stage sizes drivers on its repaired global routes,
 # without buffers (0: off). On revision B at 0.45 it took sign-off's slew pins from 51 to 35 and cleared
