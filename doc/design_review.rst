@@ -120,7 +120,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - ``LANES`` limited to 6 to 8, which the requirements accept.
      - Elaboration check in the RTL; decode pace simulation at each ``LANES``.
-     - passes: make sim-pace gives 6,612, 6,643 and 6,680 clocks times lanes at 6, 7 and 8 lanes, and refuses 9
+     - passes: make sim-pace gives 6,612, 6,643 and 6,672 clocks times lanes at 6, 7 and 8 lanes, and refuses 9
    * - R-7
      - One call of the tree builder gives clk_pix 6.1 ns of insertion at ss, 0.83 ns of skew, 18 slow clock pins behind one gate, and a 2.8 ns offset between the trees in mode shift.
      - high
