@@ -110,7 +110,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   puts "fill and decap cells removed [remove_fill_cells]"
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
-  eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) 0 \
+  eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN) \
     $::env(ECO_HOLD_SLACK_MARGIN) $::env(DROUTE_TIME_LIMIT)
   set_max_transition $count_limit [current_design]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

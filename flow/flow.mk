@@ -136,12 +136,9 @@ DROUTE_MAX_SETUP_MISS ?= 0.3
 export DROUTE_MAX_SETUP_MISS
 # Slew limit (ns, slow corner) to which the route stage sizes drivers on its repaired global routes,
 # without buffers (0: off). On revision B at 0.45 it took sign-off's slew pins from 51 to 35 and cleared
-# the SRAM output's load (run s3 of runs/revb_slew_sizing.rst). Revision A meets its slew without it.
-ifeq ($(REVISION),B)
+# the SRAM output's load (run s3 of runs/revb_slew_sizing.rst), and on revision A's layout of aec5bd2 it
+# took the misses at 0.5 ns before the ECO from 63 to 39 (runs/placement_seed.rst).
 export ROUTE_SIZE_SLEW_LATE = 0.45
-else
-export ROUTE_SIZE_SLEW_LATE = 0
-endif
 export DROUTE_TIME_LIMIT = 2400
 # detailed routing calls at most, each from the wires of the last (revision B's first call ended
 # with 5 shorts after 20 rounds, and the router's message says that a further call may close them)
@@ -152,6 +149,10 @@ export DROUTE_RIPUP_ROUNDS = 3
 # ECO on the routed layout
 # Hold is padded to a smaller margin than before routing, because each buffer added here reroutes its nets.
 export ECO_HOLD_SLACK_MARGIN = 0.05
+# setup slack that the repair of the routed layout keeps where its edits cost slack: without it, the
+# repair of revision A's layout of aec5bd2 took slew misses from 39 to 12 and left one end at -0.007 ns,
+# so the patch was dropped
+export ECO_SETUP_SLACK_MARGIN = 0.05
 export ECO_NEIGHBOUR_DISTANCE = 10
 export ECO_SLEW_LIMIT = 0.5
 # the SDC's slew limit, and the share of it and of each capacitance limit that the ECO keeps in hand:
@@ -248,7 +249,7 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl $(PNR_HOOKS),\
-	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
+	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
 	  ECO_CAP_MARGIN ECO_TOOL_ARGS ROUTE_OPT_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
