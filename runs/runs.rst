@@ -446,5 +446,45 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 1,893
      - 0 (10 nets open)
      - not reported
+   * - :doc:`placement_seed`, seed 1
+     - 4
+     - A
+     - global route
+     - +1.239 / +1.943
+     - 0
+     - +0.062
+     - 2,283
+     - not run
+     - 740,846
+   * - :doc:`placement_seed`, seed 4 (adopted)
+     - 4
+     - A
+     - global route
+     - +0.555 / +2.540
+     - 0
+     - +0.068
+     - 1
+     - not run
+     - 725,362
+   * - :doc:`placement_seed`, seed 1
+     - 4
+     - B
+     - global route
+     - +0.400 / +2.405
+     - 0
+     - +0.064
+     - 3,891
+     - not run
+     - 728,755
+   * - :doc:`placement_seed`, y2 (adopted)
+     - 4
+     - A
+     - routed, ECO
+     - +0.060 (worst, flow's extraction)
+     - 0
+     - not reported
+     - 72 at the gate
+     - 0
+     - 766,541
 
-Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, and netlist 3 has 38,370 and 10,609. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
+Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, netlist 3 has 38,370 and 10,609, and netlist 4 (3cadd85) has 38,646 and 10,610. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
