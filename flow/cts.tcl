@@ -6,7 +6,7 @@ source $flow_dir/repair.tcl
 free_scan_ports
 set block [ord::get_db_block]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # clock trees
 estimate_parasitics -placement

@@ -108,12 +108,12 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   # and extracts again, and undoes a round that leaves more violations. Slew and load are repaired
   # with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand, against the SDC's limits.
   puts "fill and decap cells removed [remove_fill_cells]"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
   eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN) \
     $::env(ECO_HOLD_SLACK_MARGIN) $::env(DROUTE_TIME_LIMIT)
   set_max_transition $count_limit [current_design]
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
   global_connect
   check_placement
@@ -127,7 +127,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   }
 
   puts "fill and decap cells removed [remove_fill_cells]"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   global_route -start_incremental
   # Only the failing ends are mended. Repair of the whole design on a routed layout resized thousands of
   # cells, and the incremental route that followed stopped on congestion (GRT-0232).
@@ -176,7 +176,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   }
   # The padding beside conb_1 guides legalization of the new cells only. Locked neighbours of the
   # routed layout may stand closer, as fill cells did before they were removed.
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
   check_placement
   global_route -end_incremental
 
@@ -190,7 +190,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
       -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
   }
 
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
   global_connect
   check_placement

@@ -370,20 +370,30 @@ foreach row {0 1 2} {
   }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {$macro_area + $halo_area + $cell_area / $utilization}]
-  set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-  for {set step 0} {$step < 20} {incr step} {
-    set core_width [expr {$core_area / $core_height}]
+  if {$::env(CORE_SIZE) ne ""} {
+    # the frozen outline
+    lassign $::env(CORE_SIZE) core_width core_height
     set free_area [expr {$core_width * $core_height - $macro_area - $halo_area}]
     set strip [snap [expr {$::env(REVB_STRIP_SHARE) * $free_area / $core_width}] $row_height]
-    set needed [expr {$macro_rows_height + 4 * $channel_min + $strip}]
-    if {$core_height >= $needed} {
-      break
+    if {$core_height < $macro_rows_height + 4 * $channel_min + $strip} {
+      error "the frozen core of $core_height um is too low for the macro rows and channels"
     }
-    set core_height $needed
+  } else {
+    set core_area [expr {$macro_area + $halo_area + $cell_area / $utilization}]
+    set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+    for {set step 0} {$step < 20} {incr step} {
+      set core_width [expr {$core_area / $core_height}]
+      set free_area [expr {$core_width * $core_height - $macro_area - $halo_area}]
+      set strip [snap [expr {$::env(REVB_STRIP_SHARE) * $free_area / $core_width}] $row_height]
+      set needed [expr {$macro_rows_height + 4 * $channel_min + $strip}]
+      if {$core_height >= $needed} {
+        break
+      }
+      set core_height $needed
+    }
+    set core_height [snap_up $core_height $row_height]
+    set core_width [snap [expr {$core_area / $core_height}] $site_width]
   }
-  set core_height [snap_up $core_height $row_height]
-  set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
   set spare_b [expr {$core_height - $strip - $macro_rows_height - 4 * $channel_min}]
   set heights_b {}

@@ -16,6 +16,10 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024
 
 # floorplan
 export CORE_UTILIZATION = 43
+# Core of the frozen outline (um; empty: sized for CORE_UTILIZATION). The first netlists gave this core at
+# 43.01% utilization, and the locked die area holds it. Netlist 4 (3cadd85) would have widened the die
+# by 1.38 um at 43%, and fills the frozen core to 43.06%.
+export CORE_SIZE = 2535.52 1585.76
 export CORE_ASPECT_RATIO = 1.6
 export CHANNEL_MIN_HEIGHT = 40
 export PIN_SIDE_SPACE = 40
@@ -46,13 +50,13 @@ export GAP_MAX_DENSITY = 0.20
 export SCAN_CHAIN_COUNT = 8
 # Seed of global placement. The overflow of the placed layout's global route moves by orders of
 # magnitude between seeds and with small changes of the netlist (runs/placement_seed.rst): on the
-# netlist of 3cadd85, revision A gave 2,283, 2,529, 15,661 and 1 tracks with seeds 1 to 4, and revision
-# B gave 3,891 with seed 1 and from 4,483 to 28,181 or a column over its density limit with seeds 2
-# to 14. Each revision takes the best draw.
+# netlist of 3cadd85 in the frozen outline, revision A gave from 2 to 3,901 tracks with seeds 1 and 3
+# to 12, and revision B, in the outline of 8fab09d, 3,891 with seed 1 and from 4,483 to 28,181 or a
+# column over its density limit with seeds 2 to 14. Each revision takes the best draw.
 ifeq ($(REVISION),B)
 export PLACE_SEED = 1
 else
-export PLACE_SEED = 4
+export PLACE_SEED = 9
 endif
 
 # clock tree and repair
@@ -164,7 +168,7 @@ export ECO_CAP_MARGIN = 10
 export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
 export PNR_THREADS
 
-FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
+FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_SIZE CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
   MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE REVB_NORTH_MARGIN_MIN TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
 PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT PLACE_SEED

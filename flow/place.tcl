@@ -4,8 +4,8 @@ source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 set block [ord::get_db_block]
 
-# conb_1 next to some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 next to some cells break npc.2 (two and2_0 in the routed layout of 8fab09d)
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # The logic column is held to COLUMN_MAX_DENSITY during global placement, so that what does not fit
 # spreads into the channels beside it. The limit goes again before legalization, which rejects taps

@@ -89,7 +89,7 @@ proc size_slew_drivers {limit rounds} {
   return $changed
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # global route
 tee -variable route_log [list global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
@@ -218,7 +218,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(DROUTE_RIPUP_ROUNDS)} {in
 
 # fill
 # The padding beside conb_1 keeps logic cells away; fill cells may abut it, and the check would count them.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement

@@ -223,6 +223,22 @@ proc scan_stitch_chains {} {
       lset members $position [lindex $members $last]
       lset members $last $swap
     }
+    # The clk_map part of a chain does not end on one either, whose output would also reach the latch.
+    for {set index 0} {$index < $last} {incr index} {
+      set flop [lindex $members $index]
+      if {$domain($flop) eq "clk_map" && $domain([lindex $members [expr {$index + 1}]]) eq "clk_pix" && \
+          $first_stage($flop)} {
+        set other $index
+        while {$other > 0 && ($first_stage([lindex $members $other]) || \
+            $domain([lindex $members $other]) ne "clk_map")} {
+          incr other -1
+        }
+        if {$other != $index && !$first_stage([lindex $members $other])} {
+          lset members $index [lindex $members $other]
+          lset members $other $flop
+        }
+      }
+    }
     lappend chains $members
     incr start $length
   }
