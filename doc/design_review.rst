@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - revision A routes with gap limits in placement (3 tracks after placement, 0 detailed-route violations, ``runs/congestion_macro_gaps.rst``); revision B: 1,694 tracks at its first global route, cleared by detailed routing to 0 violations; its setup (-0.895 ns on 5 ends in mode func) and slew (51 pins at ss) at sign-off were open in that build; with the reset synchronizer clocked early and the route stage's rip-up (flow of f2000b4, run r3 of ``runs/revb_reset_skew.rst``, and the release build of 4a9a433 with the same layout, ``runs/release_1_0.rst``) setup and hold pass at sign-off, and slew (51 pins at ss) and one SRAM output's capacitance stay open, listed in ``signoff/pending``; the antenna stage puts diodes at the two LUT pins that sign-off's antenna check failed in the build of 1fd7ced (release build of a692541, ``runs/release_1_0.rst``, ``runs/revb_antenna.rst``, ``runs/revb_route.rst``, ``runs/revision_b_strip.rst``)
+     - open on revision B: with netlist 4 (the mended RTL of 3cadd85) its placed layouts overflow their global routes by 3,891 to 28,181 tracks over the draws tried, and its route stage refuses detailed routing (6,666 tracks, -1.121 ns), so it has no routed layout; revision A routes from a placement draw of 2 tracks in the frozen outline (``runs/placement_seed.rst``). With netlist 3 both revisions had routed (``runs/congestion_macro_gaps.rst``, ``runs/revb_route.rst``, ``runs/release_1_0.rst``)
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium
@@ -66,13 +66,13 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - ``LANES`` limited to 6 to 8 (see R-6).
      - Workload figure ``decode_clocks`` times ``decode_lanes`` against the locked goal.
-     - passes: 807 x 8 = 6,456
+     - passes: 848 x 8 = 6,784 (sign-off of 8fab09d)
    * - DR-10
      - The fill of about 30 clocks puts a line's decode at 837 to 846 clocks against 810.
      - medium
      - The 810 clocks are lane occupancy; the fill lies inside the line time, and the locked goal allows 5%.
      - Workload figures ``decode_clocks`` and ``decode_lanes``.
-     - passes: see DR-9; the unit bench measured 833 to 837 clocks from claim to last write, and the block testbench 849 from the first payload word to the last write (849 x 8 = 6,792, within 6,804)
+     - passes: see DR-9; the unit bench measured 834 clocks from claim to last write at eight lanes, and the block testbench 848 from the first payload word to the last write (848 x 8 = 6,784, within 6,804, sign-off of 8fab09d)
    * - DR-11
      - With one packing register per lane, two words for one bank in one clock stalled lanes 104 times a line.
      - medium

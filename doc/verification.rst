@@ -139,10 +139,12 @@ The workload run prints each figure on a line of its own.
      - 7
    * - ``decode_clocks``
      - the longest time from the acceptance of a line packet's first payload word at the map port to the write of the line's last word into a bank macro, in clk_pix clocks, over line packets 2 onwards
-     - 849
+     - 848
    * - ``decode_lanes``
      - ``LANES`` of ``demura_pkg``
      - 8
+
+The results are the sign-off command's bench figures in its run on the build of 8fab09d, with the RTL of 3cadd85.
 
 ``decode_clocks`` counts the rising edges of clk_pix after the clk_map edge that accepts the word behind the line header, up to and including the edge at which a bank macro registers the 1,620th write of the line into its half of the line buffer. Lines 0 and 1 are left out because they follow the LUT packets in the FIFO, where each word takes four clocks to apply. The figure includes the crossing of the stream FIFO, the fill of the decode lanes and the hold register of the bank port. In the workload run of this testbench on the RTL of ``fa1a27f`` it is 849 in Verilator 5.046, in the team's simulator and in the bench check of the sign-off tool (``bench_decode_clocks``), and the claim of the half follows the first payload word by 7 of those clocks. The port-to-port measure of the earlier testbench gave 807.
 

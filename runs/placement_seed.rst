@@ -152,6 +152,74 @@ In y3 the clock net had all five loads failing, so no parallel driver was placed
 
 The 11 pins are the six above, three inputs on ``clknet_4_2__f__00503_`` (a ``clkbuf_16`` at (1069, 1090) um with a load 470 um away over bank 1), ``rebuffer16659/A`` (0.557 ns, an ``inv_12`` driven by a ``buf_16`` 500 um away through the gap between the LUT macros) and ``_35748_/B`` (0.511 ns, a ``buf_16`` 300 um away across the same gap).
 
+Sign-off of the layout of 8fab09d
+---------------------------------
+
+``make signoff`` on the build of 8fab09d (a clone of 4d29107 brought forward by the commits in between) gave, for revision A:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+         fail reset/u_reset_pix.sync_n: u_reset_pix.sync_n to u_receiver.u_pix_reset_sync.meta: stage 1 of 2 (u_receiver.u_pix_reset_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0, u_receiver.u_pix_reset_sync.sync_out
+   FAIL  electrical   17 of 19 items passed
+   FAIL  drc          3 of 4 items passed
+         fail rule/npc.2: 2 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (2192.90, 1535.57) in demura, (16.02, 1154.80) in demura
+   FAIL  goals        4 of 5 items passed
+         fail die_area_um2/max: 4.0681e+06 (at most 4.066e+06)
+   SIGNOFF FAIL demura (not signed off): 24 passed; failed: crossings, drc, electrical, goals
+
+and, for revision B, which has no routed layout, ``SIGNOFF FAIL demura_revb`` with 5 groups passed. The causes:
+
+- The floorplan sized the core for 43% utilization of the scan netlist, so netlist 4 (570,128 um2) widened the die by 1.38 um, to 2547.94 x 1596.64 um. The core is now frozen at 2535.52 x 1585.76 um (``CORE_SIZE``), which netlist 4 fills to 43.06%.
+- The scan stitch ended chain 0's clk_map part on the first stage of the clk_pix reset synchronizer in clk_map, whose output then also fed the lockup latch. That part of a chain no longer ends on a first stage.
+- Both npc.2 errors stand at an ``and2_0`` abutting its neighbours (the NPC of ``and2_0`` spans 0.745 to 1.90 um of the cell's height, against 0.975 to 1.41 um in ``buf_1``). The 13 ``and2_0`` cells get the padding of one site that ``conb_1`` has.
+
+A fresh clone of 47f96b8 had built revision A's final DEF, netlist and SPEF byte for byte as the build of 8fab09d (the GDS differed in its header date only), so the layout repeats from committed files.
+
+Seeds in the frozen outline
+---------------------------
+
+With the frozen core, the chain rule and the padding, revision A's placed layout, judged by ``make groute``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Overflow (tracks)
+     - clk_pix after placement (ns)
+   * - 1
+     - 2,916
+     - +0.795
+   * - 3
+     - 1,790
+     - +1.360
+   * - 4
+     - 3,392
+     - +0.854
+   * - 5
+     - 1,278
+     - +1.205
+   * - 7
+     - 740
+     - +1.710
+   * - 8
+     - 1,713
+     - +1.106
+   * - 9
+     - 2
+     - +1.209
+   * - 10
+     - 77
+     - +1.468
+   * - 11
+     - 1,990
+     - +0.945
+   * - 12
+     - 3,901
+     - +1.387
+
+Seeds 2 and 6 were stopped in their global route. Seed 9 was taken (commit 2b9b71a).
+
 Not checked
 -----------
 
