@@ -5,6 +5,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 free_scan_ports
+puts "and2_0 cells swapped for and2_1 [retire_and2_0]"
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
 }
@@ -62,83 +63,88 @@ proc mend_slew_violations {} {
   return [dict size $nets]
 }
 
-# Fill and decap cells from the route stage's filler_placement. The layout database reads the kit's
-# decap cells as plain core cells, so remove_fillers leaves them: on revision B's routed layout they
-# held 347,658 um2, and the ECO found the rows 95.7 % full and could neither buffer nor size.
-proc remove_fill_cells {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]] && \
-        [regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr count
+# Clock nets whose driver is the largest clock buffer and whose loads stand over the slew limit after
+# the repair get a second buffer of that size on the driver's input net. It takes the half of the loads
+# that lies farther from the driver, split along the axis of their larger spread, and stands at their
+# centroid, so the tree keeps its depth. The repair leaves clock nets alone.
+proc split_clock_nets {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
     }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net_name $nets {
+    set db_net [$block findNet $net_name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver_pins [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver_pins] != 1} {
+      continue
+    }
+    set driver [get_cells -of_objects $driver_pins]
+    if {[get_property $driver ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    lassign [[$block findInst [get_full_name $driver]] getLocation] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      lappend loads [list [get_full_name $pin] $x $y]
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set far ""
+    set far_distance -1
+    foreach group $groups {
+      set center_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+      set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $group $center_x $center_y]
+      }
+    }
+    lassign $far group center_x center_y
+    set input_net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
+    set name eco_clock_split_$count
+    make_instance $name sky130_fd_sc_hd__clkbuf_16
+    make_net ${name}_net
+    connect_pin $input_net $name/A
+    connect_pin ${name}_net $name/X
+    foreach load $group {
+      disconnect_pin $net_name [lindex $load 0]
+      connect_pin ${name}_net [lindex $load 0]
+    }
+    [$block findNet ${name}_net] setSigType CLOCK
+    place_inst -name $name -location [list [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]]
+    puts "clock net $net_name: [llength $group] of [llength $loads] loads to $name"
+    incr count
   }
   return $count
 }
 
-# setup and hold ends, slew against the SDC's limit less the margin, capacitance, antennas, and slew
-# against the SDC's own limit
-proc violation_counts {} {
-  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
-  set slew_at_limit [sta::max_slew_violation_count]
-  set_max_transition $::count_limit [current_design]
-  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas] $slew_at_limit]
-}
-
-# violations left by the route
-# The ECO mends slew against ECO_SLEW_LIMIT. Sign-off extracts more wire capacitance than the flow and
-# found 8 pins between 0.50 and 0.525 ns where the flow saw none, but a limit of 0.44 ns changed 254
-# ends, and detailed routing of the patch then left shorts (run F1 of runs/clock_structure.rst).
-# Violations are counted against the SDC's slew limit less ECO_SLEW_MARGIN percent.
-set count_limit [expr {$::env(SDC_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-read_spef $::env(RUN_DIR)/route/demura.spef
-set_max_transition $count_limit [current_design]
-set before [violation_counts]
-read_mode shift
-set shift_hold_before [sta::endpoint_violation_count min]
-read_mode func
-write_timing_report $::env(STAGE_DIR)/timing_before.rpt
-puts "before ECO: setup [lindex $before 0], hold [lindex $before 1], slew [lindex $before 2],\
-  capacitance [lindex $before 3], antenna [lindex $before 4], slew at the SDC's limit [lindex $before 5]"
-
-if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_repair_routed]]} {
-  # The layout tool's own repair of the routed layout (tools/): it repairs on its extraction, routes
-  # and extracts again, and undoes a round that leaves more violations. Slew and load are repaired
-  # with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand, against the SDC's limits.
-  puts "fill and decap cells removed [remove_fill_cells]"
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
-  eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN) \
-    $::env(ECO_HOLD_SLACK_MARGIN) $::env(DROUTE_TIME_LIMIT)
-  set_max_transition $count_limit [current_design]
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
-  global_connect
-  check_placement
-  extract_parasitics -ext_model_file $platform_rules
-  write_spef $::env(STAGE_DIR)/demura.spef
-  read_spef $::env(STAGE_DIR)/demura.spef
-} elseif {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  puts "fill and decap cells removed [remove_fill_cells]"
-  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-  global_route -start_incremental
-  # Only the failing ends are mended. Repair of the whole design on a routed layout resized thousands of
-  # cells, and the incremental route that followed stopped on congestion (GRT-0232).
-  if {[lindex $before 1] > 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
-  }
-  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-  mend_slew_violations
-
-  # Only new and resized cells, and the cells within NEIGHBOUR_DISTANCE of them, may move, so that the
-  # rest of the routing stays as it is. A resized clock buffer found no room between locked neighbours.
+# Only new and resized cells, and the cells within ECO_NEIGHBOUR_DISTANCE of them, may move, so that the
+# rest of the routing stays as it is. A resized clock buffer found no room between locked neighbours.
+proc route_patch {masters} {
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(ECO_NEIGHBOUR_DISTANCE) * $dbu)}]
   set changed [dict create]
@@ -189,6 +195,99 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
   }
+}
+
+# Fill and decap cells from the route stage's filler_placement. The layout database reads the kit's
+# decap cells as plain core cells, so remove_fillers leaves them: on revision B's routed layout they
+# held 347,658 um2, and the ECO found the rows 95.7 % full and could neither buffer nor size.
+proc remove_fill_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]] && \
+        [regexp {__(decap|fill)_\d+$} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}
+
+# setup and hold ends, slew against the SDC's limit less the margin, capacitance, antennas, and slew
+# against the SDC's own limit
+proc violation_counts {} {
+  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
+  set slew_at_limit [sta::max_slew_violation_count]
+  set_max_transition $::count_limit [current_design]
+  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas] $slew_at_limit]
+}
+
+# violations left by the route
+# The ECO mends slew against ECO_SLEW_LIMIT. Sign-off extracts more wire capacitance than the flow and
+# found 8 pins between 0.50 and 0.525 ns where the flow saw none, but a limit of 0.44 ns changed 254
+# ends, and detailed routing of the patch then left shorts (run F1 of runs/clock_structure.rst).
+# Violations are counted against the SDC's slew limit less ECO_SLEW_MARGIN percent.
+set count_limit [expr {$::env(SDC_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+read_spef $::env(RUN_DIR)/route/demura.spef
+set_max_transition $count_limit [current_design]
+set before [violation_counts]
+read_mode shift
+set shift_hold_before [sta::endpoint_violation_count min]
+read_mode func
+write_timing_report $::env(STAGE_DIR)/timing_before.rpt
+puts "before ECO: setup [lindex $before 0], hold [lindex $before 1], slew [lindex $before 2],\
+  capacitance [lindex $before 3], antenna [lindex $before 4], slew at the SDC's limit [lindex $before 5]"
+
+if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_repair_routed]]} {
+  # The layout tool's own repair of the routed layout (tools/): it repairs on its extraction, routes
+  # and extracts again, and undoes a round that leaves more violations. Slew and load are repaired
+  # with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand, against the SDC's limits.
+  puts "fill and decap cells removed [remove_fill_cells]"
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+  set_max_transition $::env(SDC_SLEW_LIMIT) [current_design]
+  eco_repair_routed $platform_rules $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN) \
+    $::env(ECO_HOLD_SLACK_MARGIN) $::env(DROUTE_TIME_LIMIT)
+
+  # clock nets that the repair leaves over the limit
+  extract_parasitics -ext_model_file $platform_rules
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set split [split_clock_nets $count_limit]
+  puts "clock nets split $split"
+  if {$split > 0} {
+    route_patch $masters
+  } else {
+    global_route -end_incremental
+  }
+  set_max_transition $count_limit [current_design]
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $platform_rules
+  write_spef $::env(STAGE_DIR)/demura.spef
+  read_spef $::env(STAGE_DIR)/demura.spef
+} elseif {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  puts "fill and decap cells removed [remove_fill_cells]"
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+  global_route -start_incremental
+  # Only the failing ends are mended. Repair of the whole design on a routed layout resized thousands of
+  # cells, and the incremental route that followed stopped on congestion (GRT-0232).
+  if {[lindex $before 1] > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  }
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  mend_slew_violations
+
+  route_patch $masters
 
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}

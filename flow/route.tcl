@@ -6,6 +6,7 @@ source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock_tree.tcl
 free_scan_ports
+puts "and2_0 cells swapped for and2_1 [retire_and2_0]"
 # optimizer settings of the layout tool, where it has them (tools/)
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
