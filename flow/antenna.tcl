@@ -8,6 +8,7 @@ set flow_dir [file dirname [info script]]
 set input_db $::env(RUN_DIR)/eco/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
+source $flow_dir/fill.tcl
 
 # Violating pins from the checker's report: a "Net:" line, then for each pin a "Pin:" line and its
 # layers, of which one or more end in "(VIOLATED)". Every line is one of these forms, or the run stops.
@@ -171,7 +172,7 @@ foreach diode $diodes {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
-filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+place_fill
 global_connect
 check_placement
 

@@ -5,7 +5,6 @@ source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 free_scan_ports
 set block [ord::get_db_block]
-puts "and2_0 cells swapped for and2_1 [retire_and2_0]"
 
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 

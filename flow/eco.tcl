@@ -2,10 +2,10 @@ set flow_dir [file dirname [info script]]
 set input_db $::env(RUN_DIR)/route/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
+source $flow_dir/fill.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 free_scan_ports
-puts "and2_0 cells swapped for and2_1 [retire_and2_0]"
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
 }
@@ -264,7 +264,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   }
   set_max_transition $count_limit [current_design]
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  place_fill
   global_connect
   check_placement
   extract_parasitics -ext_model_file $platform_rules
@@ -290,7 +290,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   route_patch $masters
 
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  place_fill
   global_connect
   check_placement
   extract_parasitics -ext_model_file $platform_rules

@@ -238,18 +238,3 @@ proc unrouted_nets {} {
   }
   return $unrouted
 }
-
-# The NPC of and2_0 spans 0.745 to 1.90 um of the cell's height, and beside fill and decap cells it broke
-# npc.2 twice in the routed layout of 2b9b71a. From the tree stage on it is swapped for and2_1, which has
-# the same outline, and repair does not choose it again.
-proc retire_and2_0 {} {
-  set_dont_use sky130_fd_sc_hd__and2_0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
-      replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__and2_1
-      incr count
-    }
-  }
-  return $count
-}

@@ -2,11 +2,11 @@ set flow_dir [file dirname [info script]]
 set input_db $::env(RUN_DIR)/cts/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
+source $flow_dir/fill.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock_tree.tcl
 free_scan_ports
-puts "and2_0 cells swapped for and2_1 [retire_and2_0]"
 # optimizer settings of the layout tool, where it has them (tools/)
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
@@ -220,7 +220,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(DROUTE_RIPUP_ROUNDS)} {in
 # fill
 # The padding beside conb_1 keeps logic cells away; fill cells may abut it, and the check would count them.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+place_fill
 global_connect
 check_placement
 
