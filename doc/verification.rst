@@ -118,6 +118,8 @@ Counts and delays in the last five runs are drawn from ``+seed``. ``+test`` also
 
 Each of the first four of these runs failed on the RTL of ``bee11f8`` and passes on that of ``c3dfe81``, from seeds 1 to 10, and from two more seeds at each of three other clk_map phases, in the team's simulator, and from seed 1 in Verilator. On ``bee11f8`` the loose sols and the lines past the count abandon the next map frame's first lines with ``map_underrun`` raised. A header held through a blanking of eight clocks is not taken before the sof, so lines 2 and 3 of frames 1 to 3 are uncorrected, and the late header is held through the next frame. The checks at the end of ``line_outside_frame`` and ``extra_lines`` failed once on copies of the testbench that slowed one line packet to a word per eight clk_map cycles, and the check of the take before the first loose sol failed on a copy that started the loose lines one clock after the reset.
 
+The clk_map reset reached clk_pix registers through the asynchronous clear of a synchronizer, which no simulation shows. The sign-off command's crossing check stands for it, with the reset waiver in ``signoff/demura.toml`` and ``signoff/demura_revb.toml`` narrowed to the first stage of each synchronizer: on a DEF of the synthesized netlist of ``bee11f8`` it failed with one unlisted crossing, ``u_reset_map.sync_n`` (clk_map) to ``u_receiver.u_map_reset_sync.sync_out`` (clk_pix), and on that of ``049a69a`` it passed 10 of 10 items. The pace of long blocks is held by the decoder's unit testbench (see `Decode pace by lane count`_).
+
 ``trailing_lines`` was added for a fault of the first form of the line count mend (commit ``049a69a``). It passes on ``bee11f8``, failed on ``c3dfe81``, and passes on the present RTL. On ``c3dfe81`` every line past the count left with a correction from its second pixel on, and the assertion on the prefetch FIFO in ``demura_correction_reader.sv`` failed, because a sol outside a frame no longer updated ``line_accepted``. Line control now takes ``line_accepted`` from the decision at every sol. With that RTL the sixteen runs pass from seed 1, and the five runs of the last entry from seeds 2 to 6, in the team's simulator.
 
 Figures

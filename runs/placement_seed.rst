@@ -220,6 +220,26 @@ With the frozen core, the chain rule and the padding, revision A's placed layout
 
 Seeds 2 and 6 were stopped in their global route. Seed 9 was taken (commit 2b9b71a).
 
+The build of 6badd6d
+--------------------
+
+A fresh clone of 2b9b71a with ``build/`` empty ran ``make signoff``, and the commits that followed (5bd3dee, then 6badd6d) were pulled into it and built by ``make signoff`` again, which reran each stage whose inputs had changed. The tree stage of 5bd3dee swapped and2_0 for and2_1, after which revision A's route reached the ECO with 31 setup ends and 19 slew pins and the ECO's patch was dropped, so 6badd6d keeps and2_0 and puts fill cells instead of decap cells beside it. A sign-off run left behind by the interrupted build of 5bd3dee wrote into the same folder while the next build ran, and the sign-off of revision A was therefore run again alone, with ``--record``, followed by its own checks. Revision A:
+
+.. code-block:: text
+
+   global route: overflow 72, setup WNS 0.155 ns, hold WNS 0.139 ns
+   detailed route call 1: 0 violations
+   clock nets split 4
+   decap cells beside and2_0 swapped for fill 4
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 4 pins over; worst eco_clock_split_1/A 0.5875 ns (at most 0.5), u_receiver.pix_running$_DFF_PP0_/D 0.5345 ns (at most 0.5)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL demura (not signed off): 27 passed; failed: electrical
+
+Revision B's route stage read ``global route: overflow 14725, setup WNS 0.018 ns`` at the gate and refused detailed routing, and its sign-off ended ``SIGNOFF FAIL demura_revb`` with design, size, bench, coverage and mutants passed. The own checks of revision A passed scan shift, four-state reset and utilization (43.06 %) and failed the clock targets (``signoff/pending``).
+
+The four pins: ``eco_clock_split_1/A`` (0.588 ns) and ``clkbuf_3_0_0_clk_map/A`` (0.514 ns) on the clk_map net from which the ECO's second ``clkbuf_16`` takes its input, 435 um from the driver, because the new buffer stands at the centroid of the loads it took; ``eco_clock_split_2/A`` (0.501 ns); and ``u_receiver.pix_running`` D (0.534 ns), a tie-high net from one ``conb_1`` across 1,350 um of channel S to the reset synchronizers. Placing the new clock buffer beside the driver it splits, and a tie cell beside each far load, were not tried.
+
 Not checked
 -----------
 

@@ -1,22 +1,22 @@
 name,figure,value
-demura,bench_decode_clocks,849
+demura,bench_decode_clocks,848
 demura,bench_decode_lanes,8
 demura,bench_pixel_latency,7
 demura,bench_pixel_rate_pct,100
-demura,cell_area_um2,787778
+demura,cell_area_um2,785936
 demura,core_area_um2,4.02073e+06
-demura,decode_lane_clocks,6792
+demura,decode_lane_clocks,6784
 demura,die_area_um2,4.06594e+06
-demura,excepted_endpoints,2348
+demura,excepted_endpoints,2358
 demura,exceptions,12
-demura,hold_slack_ns,0.101066
+demura,hold_slack_ns,0.029207
 demura,max_delays_ns,10
 demura,period_ns,12.5
-demura,power_mw,125.819
-demura,setup_slack_ns,0.684214
-demura,synth_cells,38360
-demura,timed_endpoints,63212
-demura,wire_length_um,4.01147e+06
+demura,power_mw,126.808
+demura,setup_slack_ns,0.124393
+demura,synth_cells,38636
+demura,timed_endpoints,63224
+demura,wire_length_um,4.08784e+06
 demura_revb,bench_decode_clocks,849
 demura_revb,bench_decode_lanes,8
 demura_revb,bench_pixel_latency,7
