@@ -236,6 +236,8 @@ A fresh clone of 2b9b71a with ``build/`` empty ran ``make signoff``, and the com
    PASS  drc          3 of 3 items passed
    SIGNOFF FAIL demura (not signed off): 27 passed; failed: electrical
 
+With the electrical item listed in ``signoff/pending`` (commit c49d29e), a second run on the same layout, without ``--record``, ended ``SIGNOFF OPEN demura (not signed off): 28 passed; open: electrical``.
+
 Revision B's route stage read ``global route: overflow 14725, setup WNS 0.018 ns`` at the gate and refused detailed routing, and its sign-off ended ``SIGNOFF FAIL demura_revb`` with design, size, bench, coverage and mutants passed. The own checks of revision A passed scan shift, four-state reset and utilization (43.06 %) and failed the clock targets (``signoff/pending``).
 
 The four pins: ``eco_clock_split_1/A`` (0.588 ns) and ``clkbuf_3_0_0_clk_map/A`` (0.514 ns) on the clk_map net from which the ECO's second ``clkbuf_16`` takes its input, 435 um from the driver, because the new buffer stands at the centroid of the loads it took; ``eco_clock_split_2/A`` (0.501 ns); and ``u_receiver.pix_running`` D (0.534 ns), a tie-high net from one ``conb_1`` across 1,350 um of channel S to the reset synchronizers. Placing the new clock buffer beside the driver it splits, and a tie cell beside each far load, were not tried.
