@@ -107,7 +107,13 @@ module demura_line_control (
       valid <= {valid[STAGES-2:0], pixel_in_valid};
       sol <= {sol[STAGES-2:0], pixel_in_valid && pixel_in_sol};
       sof <= {sof[STAGES-2:0], pixel_in_valid && pixel_in_sof};
-      last <= {last[STAGES-2:1], frame_end};
+      // a sof capture ends any frame end still in flight, so blanking and a
+      // header take can't follow the sof into the frame that it opens
+      if (pixel_in_valid && pixel_in_sof) begin
+        last <= '0;
+      end else begin
+        last <= {last[STAGES-2:1], frame_end};
+      end
     end
   end
 
