@@ -78,6 +78,10 @@ foreach limit [concat $column_limit $gap_limits] {
   odb::dbBlockage_destroy $limit
 }
 
+# one tie cell beside each load, because a single tie cell reaches loads across the die
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
