@@ -69,7 +69,7 @@
       "+test=underrun",
       "+test=noconfig",
       "+test=bigblocks",
-      "+test=line_outside_frame,extra_lines,short_blanking,late_header,trailing_lines"
+      "+test=line_outside_frame,extra_lines,short_blanking,late_header,trailing_lines,late_header_sof"
     ],
     "timescale": "1ns/1ps"
   },

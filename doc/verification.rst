@@ -113,14 +113,40 @@ Runs
      - case ``workload``, a frame with an active count of 2 to 4 and one to three lines past it, with no header taken before those lines, then the next header and frame
      - lines past the count uncorrected, next frame corrected
      -
+   * - ``+test=late_header_sof``
+     - case ``workload``, 24 passes with ``d`` from 0 to 23, each after both resets for 16 cycles of each clock. A frame of 2 or 3 lines before any header, then the header with that count, the configuration and the lines in the fast pacing from 50 clocks after its last pixel. A second frame of that count whose sof is captured ``d`` clk_pix edges after the check word is accepted, and a third 6,700 idle clocks after it
+     - either the header is held: second frame uncorrected, ``map_underrun`` low and at most 17 words accepted during its lines, third frame corrected. Or it is taken: ``map_underrun`` raised in the second frame, third frame uncorrected
+     -
 
-Counts and delays in the last five runs are drawn from ``+seed``. ``+test`` also takes a list of runs separated by commas, which run in turn in one simulation, each from its own reset of both domains. The sign-off command takes at most twelve runs, so the last entry of ``design.json`` holds these five together.
+Counts and delays in the last six runs are drawn from ``+seed``. ``+test`` also takes a list of runs separated by commas, which run in turn in one simulation, each from its own reset of both domains. The sign-off command takes at most twelve runs, so the last entry of ``design.json`` holds these six together.
 
 Each of the first four of these runs failed on the RTL of ``bee11f8`` and passes on that of ``c3dfe81``, from seeds 1 to 10, and from two more seeds at each of three other clk_map phases, in the team's simulator, and from seed 1 in Verilator. On ``bee11f8`` the loose sols and the lines past the count abandon the next map frame's first lines with ``map_underrun`` raised. A header held through a blanking of eight clocks is not taken before the sof, so lines 2 and 3 of frames 1 to 3 are uncorrected, and the late header is held through the next frame. The checks at the end of ``line_outside_frame`` and ``extra_lines`` failed once on copies of the testbench that slowed one line packet to a word per eight clk_map cycles, and the check of the take before the first loose sol failed on a copy that started the loose lines one clock after the reset.
 
 The clk_map reset reached clk_pix registers through the asynchronous clear of a synchronizer, which no simulation shows. The sign-off command's crossing check stands for it, with the reset waiver in ``signoff/demura.toml`` and ``signoff/demura_revb.toml`` narrowed to the first stage of each synchronizer: on a DEF of the synthesized netlist of ``bee11f8`` it failed with one unlisted crossing, ``u_reset_map.sync_n`` (clk_map) to ``u_receiver.u_map_reset_sync.sync_out`` (clk_pix), and on that of ``049a69a`` it passed 10 of 10 items. The pace of long blocks is held by the decoder's unit testbench (see `Decode pace by lane count`_).
 
 ``trailing_lines`` was added for a fault of the first form of the line count mend (commit ``049a69a``). It passes on ``bee11f8``, failed on ``c3dfe81``, and passes on the present RTL. On ``c3dfe81`` every line past the count left with a correction from its second pixel on, and the assertion on the prefetch FIFO in ``demura_correction_reader.sv`` failed, because a sol outside a frame no longer updated ``line_accepted``. Line control now takes ``line_accepted`` from the decision at every sol. With that RTL the sixteen runs pass from seed 1, and the five runs of the last entry from seeds 2 to 6, in the team's simulator.
+
+``late_header_sof`` was added for the fault mended in ``7ca0bba``, in which a frame end still in flight overtook the sof, so the held header was taken and its LUT packets written during the second frame's active lines. The pixels of that frame then pass unchanged and ``map_underrun`` stays low, as if the header were held, and only the words accepted at the map port tell the two apart. The stream FIFO holds 16 words and its output register one more, so at most 17 words are accepted behind a held header, while a header taken inside the frame lets several hundred through. ``d`` = 0 is the first clk_pix edge after the clk_map edge that accepts the check word. For small ``d`` the sof must be driven before that edge, so the testbench predicts it from the acceptance of the sync word and fails the pass where the check word or the sof lands elsewhere. The blocks of ``workload`` reach 46 bits, so a line takes about 850 clocks to decode (``decode_clocks``), and the 6,700 idle clocks still cover the LUT loads and lines 0 and 1. The 24 passes take 4.3 ms of simulation time, so the watchdog now counts from the start of each run and each pass.
+
+On the RTL of ``7821936`` the run fails from seeds 1 to 6 in the team's simulator and from seed 1 in Verilator, at ``d`` from 5 to 11, with messages such as ``d=5: frame 1 took no header at its sof, yet the port accepted 492 words during its lines (limit 17)``, while the sixteen earlier runs pass on it from seed 1. On the present RTL it passes from seeds 1 to 6, and from seed 1 at clk_map phases of 0.5, 5.9 and 8.3 ns. The outcomes from seed 1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - RTL of ``7821936``
+     - Present RTL
+   * - 0 to 4
+     - held, 12 to 17 words
+     - held, 12 to 17 words
+   * - 5 to 11
+     - fails, 486 to 786 words
+     - held, 3 to 11 words
+   * - 12 to 23
+     - taken
+     - taken
+
+A copy of the testbench with the word limit set to 0 failed at ``d`` from 0 to 11. A copy that expects the third frame uncorrected after a held header and corrected after a taken one failed on the first pixel of that frame in the pass with ``d`` = 0. With the present RTL the other sixteen runs pass from seed 1, and the last entry of ``design.json`` from seeds 1 to 6, in the team's simulator, and the twelve entries from seed 1 in Verilator.
 
 Figures
 -------
@@ -177,10 +203,10 @@ Plusargs
      - delay of the first clk_map edge
    * - ``+watchdog_ns=R``
      - 3,000,000
-     - simulation time after which the run fails
+     - simulation time from the start of a run, or of a pass of ``late_header_sof``, after which it fails
    * - ``+verbose``
      -
-     - prints each reset
+     - prints each reset, and the outcome of each pass of ``late_header_sof``
 
 Rules taken where the specification is silent
 ---------------------------------------------
@@ -202,7 +228,7 @@ The bench is built with the kit cell models and the SRAM models in ``tb/models``
      tb/models/sram_monitor_pkg.sv tb/models/*.v rtl/demura_pkg.sv $(ls rtl/*.sv | grep -v _pkg) tb/demura_tb.sv
    obj_dir/Vdemura_tb +test=workload +period_ns=12.5
 
-The same file list runs in the team's simulator (see ``tools/``). The twelve entries of ``design.json`` take about 8 seconds together in Verilator.
+The same file list runs in the team's simulator (see ``tools/``). The twelve entries of ``design.json`` take about 14 seconds together in Verilator 5.046, of which the last entry takes 5 seconds (3.5 in the team's simulator).
 
 Mutant check
 ------------

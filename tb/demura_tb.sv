@@ -41,6 +41,14 @@ module demura_tb;
   // decode fill and the prefetch of four groups still follow its last word
   localparam int EARLY_MARGIN = 150;
 
+  // late_header_sof
+  localparam int SOF_OFFSETS = 24;
+  localparam int SOF_BLANKING = 6700;
+
+  // the stream FIFO holds 16 words and its output register one more, so the port takes
+  // at most 17 words behind a held header
+  localparam int HELD_WORDS = 17;
+
   logic        clk_pix;
   logic        clk_map;
   logic        rst_pix_n;
@@ -101,6 +109,7 @@ module demura_tb;
   real pix_period;
   real map_phase;
   real watchdog_ns;
+  real watchdog_start;
   int errors;
   bit run_done;
   bit verbose;
@@ -161,6 +170,7 @@ module demura_tb;
 
   // decode pace, per half of the line buffer
   int pix_rises;
+  real pix_rise_time;
   int half_first_rise [2];
   int half_writes [2];
   int half_done_rise [2];
@@ -277,6 +287,7 @@ module demura_tb;
       #(SAMPLE_AHEAD);
       clk_pix = 1'b1;
       pix_rises++;
+      pix_rise_time = $realtime;
       #(pix_period / 2.0 - SAMPLE_AHEAD);
       check_pixel();
       #(SAMPLE_AHEAD);
@@ -829,6 +840,7 @@ module demura_tb;
 
   // common start: both resets from whatever state the registers hold
   task automatic start_run(input string name, input int clocks = 40);
+    watchdog_start = $realtime;
     load_case(name);
 
     // a random start can leave the pins low already, and then no reset edge would reach the registers
@@ -1373,6 +1385,127 @@ module demura_tb;
     if (either_passed != 0 || abandoned_lines != 0) fail("a line after the late header was not corrected");
   endtask
 
+  // the first header after a reset meets a sof captured d clk_pix edges after its check word
+  task automatic run_late_header_sof();
+    int stop;
+    int active;
+    int predicted_rise;
+    int check_rise;
+    int sof_edge;
+    int port_words;
+    int frame_words;
+    int pass_errors;
+    bit underrun_seen;
+    bit judged;
+    bit sent;
+    bit pass_done;
+    string outcome;
+    string failed;
+    failed = "";
+    for (int d = 0; d < SOF_OFFSETS; d++) begin
+      if (d > 0) clear_run();
+      start_run("workload", reset_clocks());
+      pass_errors = errors;
+      active = $urandom_range(3, 2);
+      predicted_rise = 0;
+      check_rise = 0;
+      sof_edge = 0;
+      port_words = 0;
+      frame_words = 0;
+      underrun_seen = 1'b0;
+      judged = 1'b0;
+      sent = 1'b0;
+      pass_done = 1'b0;
+      outcome = "";
+
+      // frame 0 precedes any header and frame 1 has no configuration, so both pass unchanged
+      for (int k = 0; k < active; k++) begin
+        line_req[slot(0, k)] = REQ_PASS;
+        line_req[slot(1, k)] = REQ_PASS_FAULT;
+      end
+
+      fork
+        begin
+          wait (line_sol_edge[slot(0, active - 1)] != 0);
+          wait (pix_edge >= line_sol_edge[slot(0, active - 1)] + PIXELS - 1 + 50);
+          send_frame(0, -1, FAST, stop, -1, -1, 1'b1, 1'b1, active);
+          sent = 1'b1;
+        end
+      join_none
+
+      fork
+        begin
+          drive_idle(20);
+          drive_frame(0, 2, 1'b0, -1, 0, 0, 40, active, active, 1'b1);
+
+          // the sof is driven one negedge ahead of the edge that captures it
+          while (predicted_rise == 0 || pix_edge + 2 < predicted_rise + d) drive_idle(1);
+          if (pix_edge + 2 != predicted_rise + d) fail($sformatf("d=%0d: the sof could not be placed", d));
+          drive_frame(1, 0, 1'b0, -1, 0, 0, 40, active, active, 1'b1);
+          sof_edge = line_sol_edge[slot(1, 0)];
+          drive_idle(40);
+
+          // judge frame 1
+          judged = 1'b1;
+          if (check_rise == 0 || sof_edge != check_rise + d) begin
+            fail($sformatf("d=%0d: sof captured at clk_pix edge %0d, check word seen before edge %0d", d, sof_edge, check_rise));
+          end
+          if (underrun_seen) begin
+            outcome = "taken";
+          end else if (frame_words <= HELD_WORDS) begin
+            outcome = "held";
+            take_header();
+          end else begin
+            outcome = "neither";
+            fail($sformatf("d=%0d: frame 1 took no header at its sof, yet the port accepted %0d words during its lines (limit %0d)",
+                           d, frame_words, HELD_WORDS));
+          end
+          for (int k = 0; k < active; k++) begin
+            line_req[slot(2, k)] = (outcome == "held") ? REQ_CORR : (outcome == "taken") ? REQ_PASS_FAULT : REQ_EITHER;
+          end
+
+          drive_idle(SOF_BLANKING - 40);
+          drive_frame(2, 0, 1'b0, -1, 0, 0, 40, active, active, 1'b1);
+          drive_idle(20);
+          pass_done = 1'b1;
+        end
+
+        // port watch
+        while (!pass_done) begin
+          @(posedge clk_map);
+          if (map_valid && map_ready_pre) begin
+            port_words++;
+            if (port_words == 1) begin
+              if (map_data !== SYNC_WORD) fail($sformatf("d=%0d: first word accepted is %08h, not the sync word", d, map_data));
+              predicted_rise = pix_rises + 1 + int'($floor(($realtime + 2.0 * MAP_PERIOD - pix_rise_time) / pix_period));
+            end
+            if (port_words == 3) begin
+              if (map_data !== word_at(sync_index(0) + 2)) fail($sformatf("d=%0d: third word accepted is %08h, not the check word", d, map_data));
+              check_rise = pix_rises + 1;
+              if (check_rise != predicted_rise) fail($sformatf("d=%0d: the check word was not accepted two clk_map edges after the sync word", d));
+            end
+            if (line_sol_edge[slot(1, 0)] != 0 && pix_rises >= line_sol_edge[slot(1, 0)]) begin
+              if (line_sol_edge[slot(1, active - 1)] == 0 || pix_rises < line_sol_edge[slot(1, active - 1)] + PIXELS - 1) frame_words++;
+            end
+          end
+          if (line_sol_edge[slot(1, 0)] != 0 && pix_rises >= line_sol_edge[slot(1, 0)] && !judged && map_underrun) underrun_seen = 1'b1;
+        end
+      join
+
+      // the sender would carry its words into the next pass
+      if (!sent) begin
+        fail($sformatf("d=%0d: the map frame was not taken in full", d));
+        finish_run();
+      end
+      if (errors > pass_errors) failed = {failed, $sformatf(" %0d", d)};
+      if (verbose) begin
+        $display("d=%0d: %s, %0d lines, %0d words during frame 1, map_underrun %0s, %0d faults", d, outcome, active,
+                 frame_words, underrun_seen ? "high" : "low", errors - pass_errors);
+      end
+    end
+    if (failed != "") fail({"sof offsets that failed:", failed});
+  endtask
+
   // bench state of one run
   task automatic clear_run();
     line_clocks = LINE_CLOCKS;
@@ -1450,6 +1583,8 @@ module demura_tb;
     accepted_serial = -1;
     decode_clocks = 0;
     pix_rises = 0;
+    pix_rise_time = 0.0;
+    watchdog_start = 0.0;
     reset_serial = 0;
     rate_total = 0;
     rate_corrected = 0;
@@ -1470,10 +1605,16 @@ module demura_tb;
     void'($urandom(seed));
     started = 1'b1;
     fork
-      begin
-        #(watchdog_ns);
-        fail("watchdog expired");
-        finish_run();
+      // counted from the latest start_run, so each run of a list gets the whole limit. A delay
+      // rounded to the time precision can land just short, so it fires within 1 ns.
+      forever begin
+        real remaining;
+        remaining = watchdog_start + watchdog_ns - $realtime;
+        if (remaining < 1.0) begin
+          fail("watchdog expired");
+          finish_run();
+        end
+        #(remaining);
       end
     join_none
 
@@ -1505,6 +1646,7 @@ module demura_tb;
         "trailing_lines": run_trailing_lines();
         "short_blanking": run_short_blanking();
         "late_header": run_late_header();
+        "late_header_sof": run_late_header_sof();
         default: fail({"unknown test ", test_name});
       endcase
     end
