@@ -106,9 +106,9 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R-4
      - With pixels started before the map stream, the first header was held for ever because no line count was known.
      - high
-     - Until a header is taken, line control ends the frame with the held header's count, including when that line has already passed.
-     - Bench run ``basic``.
-     - passes (basic)
+     - Until a header is taken, line control ends the frame with the held header's count, including when that line has already passed. A sof captured before such an end reaches blanking cancels it, so the header stays held through the frame that the sof opens.
+     - Bench runs ``basic``, ``late_header`` and ``late_header_sof``.
+     - passes (basic, late_header, late_header_sof)
    * - R-5
      - Revision B leaves no spare channel height, and its outline was not tried before the floorplan was fixed.
      - medium
