@@ -63,10 +63,12 @@ proc mend_slew_violations {} {
   return [dict size $nets]
 }
 
-# Clock nets whose driver is the largest clock buffer and whose loads stand over the slew limit after
-# the repair get a second buffer of that size on the driver's input net. It takes the half of the loads
-# that lies farther from the driver, split along the axis of their larger spread, and stands at their
-# centroid, so the tree keeps its depth. The repair leaves clock nets alone.
+# Clock nets whose loads stand over the slew limit after the repair get a second clkbuf_16 on the
+# driver's input net, and a smaller clock driver is first sized up to clkbuf_16. The new buffer takes the
+# half of the loads that lies farther from the driver, split along the axis of their larger spread, and
+# stands beside the driver, so the tree keeps its depth and the driver's input net gains no wire. Placed
+# at the centroid of its loads, it stretched that input net to 0.50 to 0.59 ns at sign-off. The repair
+# leaves clock nets alone.
 proc split_clock_nets {limit} {
   set_max_transition $limit [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -82,6 +84,7 @@ proc split_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set splits 0
   foreach net_name $nets {
     set db_net [$block findNet $net_name]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
@@ -92,8 +95,13 @@ proc split_clock_nets {limit} {
       continue
     }
     set driver [get_cells -of_objects $driver_pins]
-    if {[get_property $driver ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [get_property $driver ref_name]]} {
       continue
+    }
+    if {[get_property $driver ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} {
+      replace_cell $driver sky130_fd_sc_hd__clkbuf_16
+      puts "clock net $net_name: [get_full_name $driver] sized to clkbuf_16"
+      incr count
     }
     lassign [[$block findInst [get_full_name $driver]] getLocation] driver_x driver_y
     set loads {}
@@ -124,7 +132,8 @@ proc split_clock_nets {limit} {
     }
     lassign $far group center_x center_y
     set input_net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
-    set name eco_clock_split_$count
+    set name eco_clock_split_$splits
+    incr splits
     make_instance $name sky130_fd_sc_hd__clkbuf_16
     make_net ${name}_net
     connect_pin $input_net $name/A
@@ -134,7 +143,7 @@ proc split_clock_nets {limit} {
       connect_pin ${name}_net [lindex $load 0]
     }
     [$block findNet ${name}_net] setSigType CLOCK
-    place_inst -name $name -location [list [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]]
+    place_inst -name $name -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]]
     puts "clock net $net_name: [llength $group] of [llength $loads] loads to $name"
     incr count
   }
@@ -256,7 +265,7 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   }
   global_route -start_incremental
   set split [split_clock_nets $count_limit]
-  puts "clock nets split $split"
+  puts "clock nets split or sized $split"
   if {$split > 0} {
     route_patch $masters
   } else {
