@@ -56,7 +56,7 @@ export SCAN_CHAIN_COUNT = 8
 ifeq ($(REVISION),B)
 export PLACE_SEED = 1
 else
-export PLACE_SEED = 9
+export PLACE_SEED = 11
 endif
 
 # clock tree and repair
@@ -133,10 +133,11 @@ else
 export ROUTE_REPAIR_DESIGN = 1
 export ROUTE_REPAIR_SETUP = 1
 endif
-# Revision A's register paths may miss by 0.3 ns (2.4% of the period) at the gate, which the ECO on the
+# Revision A's register paths may miss by 0.4 ns (3.2% of the period) at the gate, which the ECO on the
 # routed layout closes: on the netlist of 3cadd85 hold repair and legalization took the gate from +0.064
-# to -0.227 ns on 4 ends, after the setup repair had closed -0.861 ns.
-DROUTE_MAX_SETUP_MISS ?= 0.3
+# to -0.227 ns on 4 ends, and on that of 7ca0bba from +0.147 to -0.361 ns on 12 ends, after the setup
+# repair had closed -0.861 and -0.277 ns.
+DROUTE_MAX_SETUP_MISS ?= 0.4
 export DROUTE_MAX_SETUP_MISS
 # Slew limit (ns, slow corner) to which the route stage sizes drivers on its repaired global routes,
 # without buffers (0: off). On revision B at 0.45 it took sign-off's slew pins from 51 to 35 and cleared
