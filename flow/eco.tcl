@@ -5,6 +5,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/fill.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/clock_tree.tcl
 free_scan_ports
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
@@ -63,13 +64,45 @@ proc mend_slew_violations {} {
   return [dict size $nets]
 }
 
-# Clock nets whose loads stand over the slew limit after the repair get a second clkbuf_16 on the
-# driver's input net, and a smaller clock driver is first sized up to clkbuf_16. The new buffer takes the
-# half of the loads that lies farther from the driver, split along the axis of their larger spread, and
-# stands beside the driver, so the tree keeps its depth and the driver's input net gains no wire. Placed
-# at the centroid of its loads, it stretched that input net to 0.50 to 0.59 ns at sign-off. The repair
+# Halfway between driver and loads, or where that point lies on a macro, beside the macro edge that
+# adds the shorter way round, since met1 to met4 are blocked over the macros and the wire goes round.
+proc repeater_site {x0 y0 x1 y1 boxes} {
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set clearance [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set step 0} {$step < 4} {incr step} {
+    set inside ""
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$x > $box_x0 && $x < $box_x1 && $y > $box_y0 && $y < $box_y1} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    lassign $inside box_x0 box_y0 box_x1 box_y1
+    set west [expr {$box_x0 - $clearance}]
+    set east [expr {$box_x1 + $clearance}]
+    if {abs($x0 - $west) + abs($x1 - $west) <= abs($x0 - $east) + abs($x1 - $east)} {
+      set x $west
+    } else {
+      set x $east
+    }
+  }
+  return [list $x $y]
+}
+
+# Clock nets whose loads stand over the slew limit after the repair get a clkbuf_16 repeater, and a
+# smaller clock driver is first sized up to clkbuf_16. The repeater takes the half of the loads that lies
+# farther from the driver, split along the axis of their larger spread, and stands halfway along the
+# way from the driver to their centroid (repeater_site), so each of the two wires is about half as
+# long. A second driver in parallel left the long wire: at the loads' centroid it stretched the
+# driver's input net (0.50 to 0.59 ns at sign-off), and beside the driver its own output still reached
+# 0.58 ns. Leaf nets whose register pins are over the tree's sink limit are sized only. The repair
 # leaves clock nets alone.
-proc split_clock_nets {limit} {
+proc split_clock_nets {limit sink_limit} {
   set_max_transition $limit [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
   set nets {}
@@ -81,8 +114,24 @@ proc split_clock_nets {limit} {
       }
     }
   }
+
+  # leaf nets over the sink limit
+  set sink_nets {}
+  foreach net [clock_driver_nets] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $sink_limit} {
+        set name [get_full_name $net]
+        if {$name ni $nets} {
+          lappend nets $name
+          lappend sink_nets $name
+        }
+        break
+      }
+    }
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes]
   set count 0
   set splits 0
   foreach net_name $nets {
@@ -102,6 +151,9 @@ proc split_clock_nets {limit} {
       replace_cell $driver sky130_fd_sc_hd__clkbuf_16
       puts "clock net $net_name: [get_full_name $driver] sized to clkbuf_16"
       incr count
+      if {$net_name in $sink_nets} {
+        continue
+      }
     }
     lassign [[$block findInst [get_full_name $driver]] getLocation] driver_x driver_y
     set loads {}
@@ -109,7 +161,7 @@ proc split_clock_nets {limit} {
       lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
       lappend loads [list [get_full_name $pin] $x $y]
     }
-    if {[llength $loads] < 2} {
+    if {[llength $loads] == 0} {
       continue
     }
     set xs [lmap load $loads {lindex $load 1}]
@@ -119,6 +171,9 @@ proc split_clock_nets {limit} {
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
     set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    if {$half == 0} {
+      set groups [list $sorted]
+    }
     set far ""
     set far_distance -1
     foreach group $groups {
@@ -131,20 +186,47 @@ proc split_clock_nets {limit} {
       }
     }
     lassign $far group center_x center_y
-    set input_net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
     set name eco_clock_split_$splits
     incr splits
     make_instance $name sky130_fd_sc_hd__clkbuf_16
     make_net ${name}_net
-    connect_pin $input_net $name/A
+    connect_pin $net_name $name/A
     connect_pin ${name}_net $name/X
     foreach load $group {
       disconnect_pin $net_name [lindex $load 0]
       connect_pin ${name}_net [lindex $load 0]
     }
     [$block findNet ${name}_net] setSigType CLOCK
-    place_inst -name $name -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]]
+    lassign [repeater_site $driver_x $driver_y $center_x $center_y $boxes] site_x site_y
+    place_inst -name $name -location [list [expr {$site_x / $dbu}] [expr {$site_y / $dbu}]]
     puts "clock net $net_name: [llength $group] of [llength $loads] loads to $name"
+    incr count
+  }
+  return $count
+}
+
+# SRAM outputs whose load, in the flow's extraction, is within ECO_MACRO_CAP_SHARE of the macro's own
+# limit get a buf_4 beside the pin. Sign-off extracts more wire than the flow: it read 28.22 fF on a
+# dout1 pin (limit 27.56 fF) where the flow's repair saw no miss.
+proc buffer_macro_outputs {limit share} {
+  set_max_capacitance [expr {$limit * $share}] [current_design]
+  with_output_to_variable text {report_check_types -max_capacitance -violators}
+  set_max_capacitance 1.0 [current_design]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+/dout\d\[\d+\])\s} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set box [[$block findITerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_macro_out -net_name eco_macro_out_net
+    puts "macro output $name: buffered"
     incr count
   }
   return $count
@@ -264,9 +346,15 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  set split [split_clock_nets $count_limit]
+  set split [split_clock_nets $count_limit $::env(CLOCK_SINK_SLEW_MAX)]
   puts "clock nets split or sized $split"
+  set macro_outputs [buffer_macro_outputs $::env(ECO_MACRO_CAP_LIMIT) $::env(ECO_MACRO_CAP_SHARE)]
+  puts "macro outputs buffered $macro_outputs"
+  incr split $macro_outputs
   if {$split > 0} {
+    # a repeater makes its far loads' clock later, so hold is padded again in both modes
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+    puts "delay cells for hold in mode shift [pad_shift_hold $::env(ECO_HOLD_SLACK_MARGIN) -global_routing]"
     route_patch $masters
   } else {
     global_route -end_incremental

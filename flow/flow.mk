@@ -159,6 +159,9 @@ export ECO_HOLD_SLACK_MARGIN = 0.05
 # so the patch was dropped
 export ECO_SETUP_SLACK_MARGIN = 0.05
 export ECO_NEIGHBOUR_DISTANCE = 10
+# SRAM outputs loaded beyond this share of the macros' own limit (pF) get a buffer beside the pin
+export ECO_MACRO_CAP_LIMIT = 0.02756
+export ECO_MACRO_CAP_SHARE = 0.85
 export ECO_SLEW_LIMIT = 0.5
 # the SDC's slew limit, and the share of it and of each capacitance limit that the ECO keeps in hand:
 # sign-off extracted 0.65 ns where the flow found 0.58 ns on the same pin (8765a1d), 12 % more
@@ -253,8 +256,8 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	@cat $(@D)/route.rpt
 
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/eco.tcl flow/repair.tcl flow/report_timing.tcl $(PNR_HOOKS),\
-	  DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
+	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/eco.tcl flow/repair.tcl flow/clock_tree.tcl flow/report_timing.tcl $(PNR_HOOKS),\
+	  CLOCK_SINK_SLEW_MAX DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_MACRO_CAP_LIMIT ECO_MACRO_CAP_SHARE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
 	  ECO_CAP_MARGIN ECO_TOOL_ARGS ROUTE_OPT_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
