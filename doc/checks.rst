@@ -78,7 +78,7 @@ Before routing, the checks run on the placed database, for example ``make check-
 Scan shift
 ----------
 
-The script follows each chain in the netlist from ``scan_in[i]`` through buffers and inverters to the ``SCD`` pin of the next scan flop or the ``D`` pin of a lockup latch, and on from its output, until it reaches a ``scan_out`` port. An AND gate whose other input comes from ``scan_mode`` or ``scan_en`` is passed as well, and so is an ``and2b`` gate (output high when ``A_N`` is low and ``B`` high) whose ``A_N`` input comes from the inverse of one of them: timing repair on the routed layout of 8765a1d remapped the gate after chain 3's last flop into that form. It fails when a net reaches no scan input or more than one, when chain ``i`` ends at another ``scan_out``, when a chain inverts its data, when the ``SCE`` pin of a flop is not driven from ``scan_en``, when there are not eight chains, when the lengths differ by more than one flop, or when a scan flop is on no chain. It prints the flops and lockup latches of each chain and passes the lengths to the testbench as plusargs.
+The script follows each chain in the netlist from ``scan_in[i]`` through buffers and inverters to the ``SCD`` pin of the next scan flop or the ``D`` pin of a lockup latch, and on from its output, until it reaches a ``scan_out`` port. An AND gate whose other input comes from ``scan_mode`` or ``scan_en`` is passed as well, and so is an ``and2b`` gate (output high when ``A_N`` is low and ``B`` high) whose ``A_N`` input comes from the inverse of one of them: timing repair on the routed layout of 8765a1d remapped the gate after chain 3's last flop into that form. A ``nand2`` gate whose other input comes from ``scan_mode`` or ``scan_en`` is passed as an inverter: on the routed layout of f4b2ecf repair had turned the AND gates after the last flops of chains 0 and 1 into a ``nand2`` and an ``inv_1``, and the script stopped there with ``the chain reaches nothing``. With the ``nand2`` rule that netlist passes, and a copy of it whose two ``nand2`` gates take their second input from a net other than ``scan_mode`` fails at chains 0 and 1. It fails when a net reaches no scan input or more than one, when chain ``i`` ends at another ``scan_out``, when a chain inverts its data, when the ``SCE`` pin of a flop is not driven from ``scan_en``, when there are not eight chains, when the lengths differ by more than one flop, or when a scan flop is on no chain. It prints the flops and lockup latches of each chain and passes the lengths to the testbench as plusargs.
 
 A chain's length is its number of flops. The lockup latch is open while clk_map is low and holds the bit for the next clk_pix edge, so it adds no shift cycle. The netlist is simulated with the kit's cell models. A latch written as an ``always_latch`` would pass the new value at the edge on which it opens, where the cell passes the old one. Both clock pins are driven from one 50 ns clock, with ``scan_mode`` and ``scan_en`` high and both resets released. The shift lasts the length of the longest chain plus 300 cycles. Each chain receives 64 alternating bits and then random bits of its own, and every ``scan_out`` bit after the chain's length must equal the bit sent that many cycles before. An X counts as a mismatch.
 

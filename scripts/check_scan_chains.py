@@ -14,6 +14,8 @@ LATCH = re.compile(r"__dl(x|r)\w*_\d+$")
 AND_GATE = re.compile(r"__and2_\d+$")
 # and2b: X = !A_N & B. Repair remaps an AND of data with an inverted scan_mode into one.
 AND_GATE_INVERTED_A = re.compile(r"__and2b_\d+$")
+# Repair also remaps the AND with scan_mode into a nand2 and an inverter.
+NAND_GATE = re.compile(r"__nand2_\d+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|[(){},;.\[\]:]|\S")
 
@@ -113,9 +115,11 @@ class Netlist:
                 found += self.scan_sinks(self.pin_net(name, "X"), inverted, seen)
             elif pin == "B" and AND_GATE_INVERTED_A.search(cell) and self.opened_by_scan(name, "A_N", True):
                 found += self.scan_sinks(self.pin_net(name, "X"), inverted, seen)
+            elif pin in ("A", "B") and NAND_GATE.search(cell) and self.opened_by_scan(name, "B" if pin == "A" else "A"):
+                found += self.scan_sinks(self.pin_net(name, "Y"), not inverted, seen)
         return found
 
-    # an AND gate that scan_mode or scan_en holds open during shift, such as one that keeps scan_out low in func
+    # an AND or NAND gate that scan_mode or scan_en holds open during shift, such as one that keeps scan_out low in func
     # (an and2b gate's A_N pin is open when its source is inverted)
     def opened_by_scan(self, name, other_pin, active_low=False):
         source, inverted = self.source_port(self.pin_net(name, other_pin))
