@@ -52,9 +52,12 @@ export SCAN_CHAIN_COUNT = 8
 # magnitude between seeds and with small changes of the netlist (runs/placement_seed.rst): on the
 # netlist of 3cadd85 in the frozen outline, revision A gave from 2 to 3,901 tracks with seeds 1 and 3
 # to 12, and revision B, in the outline of 8fab09d, 3,891 with seed 1 and from 4,483 to 28,181 or a
-# column over its density limit with seeds 2 to 14. Each revision takes the best draw.
+# column over its density limit with seeds 2 to 14. On the netlist of 7ca0bba (runs/frame_end_layout.rst)
+# revision A gave 2 to 17,805 tracks with seeds 1 to 8, 10 and 11, and revision B's column ended over
+# its limit with seeds 1, 2, 5, 7, 8 and 9. Revision A takes the draw that routed, and revision B seed 4,
+# the lower of the two draws whose placement passes (11,303 tracks), which its route stage refuses.
 ifeq ($(REVISION),B)
-export PLACE_SEED = 1
+export PLACE_SEED = 4
 else
 export PLACE_SEED = 11
 endif
