@@ -176,7 +176,7 @@ The results are the sign-off command's bench figures in its run on the build of 
 
 ``decode_clocks`` counts the rising edges of clk_pix after the clk_map edge that accepts the word behind the line header, up to and including the edge at which a bank macro registers the 1,620th write of the line into its half of the line buffer. Lines 0 and 1 are left out because they follow the LUT packets in the FIFO, where each word takes four clocks to apply. The figure includes the crossing of the stream FIFO, the fill of the decode lanes and the hold register of the bank port. In the workload run of this testbench on the RTL of ``fa1a27f`` it is 849 in Verilator 5.046, in the team's simulator and in the bench check of the sign-off tool (``bench_decode_clocks``), and the claim of the half follows the first payload word by 7 of those clocks. The port-to-port measure of the earlier testbench gave 807.
 
-The writes are reported by the bank macro model (``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``), which queues each write it performs in ``sram_monitor_pkg`` (``tb/models/sram_monitor_pkg.sv``) with its own instance name (``%m``) and row. The package must be compiled ahead of the models and the testbench. The model writes on the falling edge after the rising edge that registered the write, and the testbench empties the queue just before the next rising edge. It takes the bank from the ``g_bank[b]`` part of the instance name and the half from the linear index ``7 * row + b``. The testbench names nothing inside ``dut``, so it builds on the RTL and on a netlist with the same model. The gate-level check of the sign-off tool ran all eleven runs on the synthesized netlist and on the routed netlist of the layout whose DEF has SHA-256 ``00466efb``, from four starts each, and every one passed with ``decode_clocks`` 849 in the workload. A Verilator build of the synthesized netlist with the kit's own cell models (``-DFUNCTIONAL -DUNIT_DELAY=``) also compiled, but ``basic`` then failed from each of three random starts, with output pixels one clock early from the first line on. The cause was not traced, and the zero-delay clock gate cells of those models are the likely one.
+The writes are reported by the bank macro model (``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``), which queues each write it performs in ``sram_monitor_pkg`` (``tb/models/sram_monitor_pkg.sv``) with its own instance name (``%m``) and row. The package must be compiled ahead of the models and the testbench. The model writes on the falling edge after the rising edge that registered the write, and the testbench empties the queue just before the next rising edge. It takes the bank from the ``g_bank[b]`` part of the instance name and the half from the linear index ``7 * row + b``. The testbench names nothing inside ``dut``, so it builds on the RTL and on a netlist with the same model. The gate-level check of the sign-off tool ran the twelve entries of ``design.json`` on the synthesized netlist and on revision A's routed netlist of the build of f4b2ecf, from four starts each (three seeds and all ones), and every one passed. A Verilator build of the synthesized netlist with the kit's own cell models (``-DFUNCTIONAL -DUNIT_DELAY=``) also compiled, but ``basic`` then failed from each of three random starts, with output pixels one clock early from the first line on. The cause was not traced, and the zero-delay clock gate cells of those models are the likely one.
 
 The run fails when no line is measured, when a measured line never reaches 1,620 writes, or when a write comes from a macro whose name has no bank. A copy of the RTL that drops one write of bank 0 at row 300 in frame 2 of the workload failed in both simulators with ``a measured line was not written in full to the line buffer``, beside a pixel error in frame 2 line 5. A copy whose bank generate block was renamed ``g_store`` failed ``basic`` with ``write from a macro outside the line buffer: demura_tb.dut.g_store[0].u_port.u_ram.u_macro``. A failing run prints ``BENCH FAIL`` and then stops on ``$fatal`` with the error count, so both simulators exit with code 1 on it (``2 errors in workload`` in this case).
 

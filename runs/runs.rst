@@ -486,5 +486,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 72 at the gate
      - 0
      - 766,541
+   * - :doc:`frame_end_layout`, seed 11 (adopted)
+     - 5
+     - A
+     - global route
+     - +0.314 / +2.757
+     - 0
+     - not reported
+     - 41
+     - not run
+     - not reported
+   * - :doc:`frame_end_layout`, build of f4b2ecf
+     - 5
+     - A
+     - routed, ECO
+     - +0.145 (worst, sign-off at ss)
+     - 0
+     - +0.074
+     - 286 at the gate
+     - 0
+     - 792,576
 
-Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, netlist 3 has 38,370 and 10,609, and netlist 4 (3cadd85) has 38,646 and 10,610. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
+Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, netlist 3 has 38,370 and 10,609, netlist 4 (3cadd85) has 38,646 and 10,610, and netlist 5 (7ca0bba) has 38,517 and 10,610. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
