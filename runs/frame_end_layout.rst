@@ -1,7 +1,7 @@
 Layout of the netlist of 7ca0bba
 ================================
 
-Commit 7ca0bba clears line control's frame-end pipeline at a sof capture. Synthesis gives netlist 5: 38,517 cells and 10,610 registers, against 38,646 and 10,610 for netlist 4 (3cadd85). Like every netlist before it, netlist 5 draws its placement anew, so both revisions were placed again. All trials below ran in experiment folders outside the repository, from the synthesis and floorplans of the build of ef343fd, and are judged by ``make groute`` (the placed layout's global route, before the clock tree) unless a row says otherwise.
+Commit 7ca0bba clears line control's frame-end pipeline at a sof capture. Synthesis gives netlist 5: 38,517 cells and 10,610 registers, against 38,646 and 10,610 for netlist 4 (3cadd85). Like every netlist before it, netlist 5 draws its placement anew, so both revisions were placed again. All trials below ran outside the repository, from the synthesis and floorplans of netlist 5 with the flow of 6ac3f8b or later at 3 to 6 threads (the placement does not depend on the thread count), and are judged by ``make groute`` (the placed layout's global route, before the clock tree) unless a row says otherwise.
 
 Tie cells
 ---------
@@ -63,7 +63,7 @@ Revision A
      - +0.314
      - first global route 231 tracks; 286 tracks and -0.361 ns on 12 ends at the gate
 
-Seed 8 looks best after placement but loses its timing on the global routes. Its worst path runs through lane 4's datapath, whose nets carry 0.53 to 0.80 pF and 2.4 to 3.4 ns of slew on the global routes: for example ``net17415`` joins a driver at (2508, 1063) um to its load at (2511, 1542) um, along the east edge and across the east macro of bank row 0. The placer takes that as a 480 um wire, but met1 to met4 are blocked over the macros, so the router goes round. Lane 4 had been split between channels N and A east. A lane that straddles a macro row is the common cause of the slow draws, and the placer does not see it.
+Seed 8 looks best after placement but loses its timing on the global routes. Its worst path runs through lane 4's datapath, whose nets carry 0.53 to 0.80 pF and 2.4 to 3.4 ns of slew on the global routes: for example ``net17415`` joins a driver at (2508, 1063) um to its load at (2511, 1542) um, along the east edge and across the east macro of bank row 0. The placer takes that as a 480 um wire, but met1 to met4 are blocked over the macros, so the router goes round. Lane 4 had cells in both channel N and channel A east. A lane that straddles a macro row costs wire that the placer does not see. The slow paths of the other draws were not traced.
 
 Seed 11 was taken (commit ef343fd). At the gate of detailed routing its setup repair had reached +0.147 ns, and hold repair and legalization took it back to -0.361 ns on 12 ends. The gate now allows 0.4 ns for revision A, which the ECO then closes. Detailed routing ended with 0 violations in its first call.
 
@@ -81,11 +81,11 @@ The build of ef343fd (a fresh clone, ``make signoff``) gave revision A:
          fail capacitance/func/ss_100C_1v60: 1 pins over; worst g_bank[5].u_port.u_ram.u_macro/dout1[23] 28.22 fF (at most 27.56)
    PASS  slack        45 of 45 items passed
 
-The slew misses are on clock nets of the lane clock gates' trees. Their drivers sit in channel A at x = 1,110 to 1,250 um and their loads in channel B, across the west macro of bank row 1, so the routed wires are 1,370 to 1,520 um long. The ECO's second ``clkbuf_16`` beside the driver, taken in e1becbc, gives such a net a second driver but leaves the long wire (``eco_clock_split_1/X`` at 0.583 ns). The tree builder's leaf nets of lane 4 reach the register pins at 159.6 ps at tt, and the flow's extraction read the SRAM output at less than the limit.
+The slew misses are on clock nets of the lane clock gates' trees. Their drivers sit in channel A at x = 1,110 to 1,250 um and their loads in channel B, across the west macro of bank row 1, so the routed wires are 1,370 to 1,520 um long. The ECO's second ``clkbuf_16`` beside the driver, taken in e1becbc, gives such a net a second driver but leaves the long wire (``eco_clock_split_1/X`` at 0.583 ns). The tree builder's leaf nets of lane 4 reach the register pins at 159.6 ps at tt, and the ECO's repair, with 10 % of each capacitance limit in hand, left the SRAM output alone.
 
 The ECO now does four more things after the layout tool's repair, all on the same incremental route:
 
-- a clock net over ``ECO_CLOCK_SLEW_LIMIT`` gets a ``clkbuf_16`` repeater for its farther loads, halfway along the way from the driver, and where that point lies on a macro, beside the macro edge that makes the shorter way round (``repeater_site``);
+- a clock net with a pin over the ECO's count limit (0.44 ns, the SDC's limit less ``ECO_SLEW_MARGIN``) gets a ``clkbuf_16`` repeater for its farther loads, halfway along the way from the driver, and where that point lies on a macro, beside the macro edge that makes the shorter way round (``repeater_site``);
 - a leaf net whose register pins are over the tree's sink limit (``CLOCK_SINK_SLEW_MAX``, 0.22 ns at ss) has its driver sized to ``clkbuf_16``;
 - an SRAM output loaded beyond 85 % of the macro's 27.56 fF gets a ``buf_4`` beside the pin;
 - hold is padded again in both modes, because a repeater delays its loads' clock.
@@ -111,7 +111,7 @@ Each was tried on the routed layout of the build of ef343fd, followed by sign-of
      -
      -
    * - e2
-     - e1, leaf drivers sized, hold padded again (243 buffers)
+     - e1, leaf drivers sized, hold padded again (243 buffers); 4 threads
      - 13, 0.725 ns
      - pass
      - pass
@@ -136,7 +136,7 @@ Each was tried on the routed layout of the build of ef343fd, followed by sign-of
      -
      -
 
-e3 was taken (commit f4b2ecf). In e2 the legalizer moved each repeater from the middle of the macro to the nearer channel, next to the driver or the load, so one of the two wires kept its full length (1,498 um on the input of ``eco_clock_split_0``). In e3 the repeaters stand in the gap beside the macro, and three of the five pins left are clock pins at 0.502 to 0.504 ns that the flow's extraction put under 0.44 ns. The other two are one data net, ``_37104_`` (a ``nor4b_1``) to ``load_slew82475``, at 0.534 ns, which the tool's repair left. Every further change tried on this routed layout made it worse: with the channels full, each sized or added cell moves its neighbours in the route patch and reroutes their nets.
+e3 was taken (commit f4b2ecf). In e2 the legalizer moved each repeater from the middle of the macro to the nearer channel, next to the driver or the load, so one of the two wires kept its full length (1,498 um on the input of ``eco_clock_split_0``). In e3 each repeater is sent beside the macro edge, and no repeater pin is among the five pins left. Three of them are clock pins at 0.502 to 0.504 ns on nets that the ECO's split did not take up. The other two are one data net, ``_37104_`` (a ``nor4b_1``) to ``load_slew82475``, at 0.534 ns, which the tool's repair left. Every further change tried on this routed layout made it worse. The likely cause is that, with the channels full, each sized or added cell moves its neighbours in the route patch and reroutes their nets, which was not traced.
 
 Revision B
 ----------
