@@ -127,15 +127,15 @@ sim-pace:
 	if [ -n "$$failed" ]; then echo "failed lane counts:$$failed"; exit 1; fi
 
 # layouts of both revisions
-# Revision B takes its west, east and south pins from revision A's floorplan, so that comes first, and
-# the two layouts then run side by side.
+# Revision B takes its west, east and south pins from revision A's floorplan and starts its placement
+# from revision A's, so revision A's placement comes first, and the two layouts then run side by side.
 REVB := $(TOP)_revb
 REVB_BUILD := build/$(REVB)
 REVB_SIGNOFF_CONFIG := signoff/$(REVB).toml
 
 .PHONY: layouts layout-A layout-B place-revb
 layouts: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory floorplan $(REVISION_DIRS_A)
+	$(MAKE) --no-print-directory place $(REVISION_DIRS_A)
 	$(MAKE) --no-print-directory -k -j2 layout-A layout-B
 
 # flow.mk exports the run folder, so every call names its revision's folders

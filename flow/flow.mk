@@ -46,7 +46,22 @@ export PDN_MET5_OFFSET = 13.6
 export PLACE_DENSITY = 0.55
 # Global placement holds the gaps beside the west, east and LUT macros to this density, so that the nets
 # that cross a macro row find free tracks there. The limit is lifted before legalization.
+# Global placement holds the logic column to COLUMN_PLACE_DENSITY; repair and legalization then add to it,
+# and the place stage refuses a column above COLUMN_MAX_DENSITY.
+# Revision B's channels must hold what A's hold in less height. With the gaps at 0.20 and the column at
+# 0.58, they were filled to 0.71 to 0.97, and its global route overflowed in channel A west between banks
+# 1 and 4 and the column, and in channels B and S west beside LUT 2. Revision B therefore lets the gaps
+# take up to 0.55, and holds those three stretches of channel (CHANNEL_LIMITS, {density x0 y0 x1 y1} in
+# um, in the frozen floorplan of revision B) to 0.45, 0.60 and 0.60 (runs/revb_placement_start.rst).
+ifeq ($(REVISION),B)
+export GAP_MAX_DENSITY = 0.55
+export COLUMN_PLACE_DENSITY = 0.58
+export CHANNEL_LIMITS = {0.45 815.6 995.9 1498.7 1060.8} {0.60 1000 506.3 1498.7 579.4} {0.60 1000 5.4 1498.7 59.8}
+else
 export GAP_MAX_DENSITY = 0.20
+export COLUMN_PLACE_DENSITY = 0.60
+export CHANNEL_LIMITS =
+endif
 export SCAN_CHAIN_COUNT = 8
 # Seed of global placement. The overflow of the placed layout's global route moves by orders of
 # magnitude between seeds and with small changes of the netlist (runs/placement_seed.rst): on the
@@ -54,12 +69,20 @@ export SCAN_CHAIN_COUNT = 8
 # to 12, and revision B, in the outline of 8fab09d, 3,891 with seed 1 and from 4,483 to 28,181 or a
 # column over its density limit with seeds 2 to 14. On the netlist of 7ca0bba (runs/frame_end_layout.rst)
 # revision A gave 2 to 17,805 tracks with seeds 1 to 8, 10 and 11, and revision B's column ended over
-# its limit with seeds 1, 2, 5, 7, 8 and 9. Revision A takes the draw that routed, and revision B seed 4,
-# the lower of the two draws whose placement passes (11,303 tracks), which its route stage refuses.
+# its limit with seeds 1, 2, 5, 7, 8 and 9, and gave 11,303 and 26,854 tracks with seeds 4 and 3.
+# Revision A takes the draw that routed.
 ifeq ($(REVISION),B)
 export PLACE_SEED = 4
 else
 export PLACE_SEED = 11
+endif
+# Revision B starts its placement from revision A's (flow/place.tcl), so that it keeps the arrangement of
+# A's draw, which routes; none of its own draws passed both the column check and its route gate. Its
+# seed then serves only the incremental placement (runs/revb_placement_start.rst).
+ifeq ($(REVISION),B)
+export PLACE_START_DEF = $(REVISION_A_DIR)/place/demura_placed.def
+else
+export PLACE_START_DEF =
 endif
 
 # clock tree and repair
@@ -178,7 +201,7 @@ export PNR_THREADS
 FLOORPLAN_SETTINGS = REVISION CORE_UTILIZATION CORE_SIZE CORE_ASPECT_RATIO CHANNEL_MIN_HEIGHT PIN_SIDE_SPACE \
   MACRO_HALO COLUMN_MIN_WIDTH COLUMN_MAX_DENSITY REVB_STRIP_SHARE REVB_NORTH_MARGIN_MIN TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET4_OFFSET PDN_MET5_WIDTH PDN_MET5_PITCH PDN_MET5_OFFSET
-PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY SCAN_CHAIN_COUNT PLACE_SEED
+PLACE_SETTINGS = PLACE_DENSITY GAP_MAX_DENSITY COLUMN_PLACE_DENSITY CHANNEL_LIMITS SCAN_CHAIN_COUNT PLACE_SEED PLACE_START_DEF
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_TOOL_ARGS CLOCK_MATCH_CELL CLOCK_MATCH_LIMIT REPAIR_TOOL_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN MACRO_OUTPUT_DISTANCE ENABLE_LINE_BUFFER ENABLE_LINE_SPACING CLOCK_MACRO_REATTACH \
   EARLY_CLOCK_REGISTERS EARLY_CLOCK_BUFFER EARLY_CLOCK_ADVANCE
@@ -225,7 +248,7 @@ PIN_REFERENCE = $(REVISION_A_DIR)/floorplan/demura.def
 endif
 
 $(RUN_DIR)/place/inputs.sha: $(RUN_DIR)/floorplan/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/floorplan/demura.odb $(PIN_REFERENCE) $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
+	$(call input_stamp,$(RUN_DIR)/floorplan/demura.odb $(PIN_REFERENCE) $(PLACE_START_DEF) $(SDC_FILE) flow/setup.tcl flow/scan.tcl \
 	  flow/place.tcl flow/regions.tcl flow/report_regions.tcl flow/check_floorplan.tcl,$(PLACE_SETTINGS) \
 	  $(FLOORPLAN_SETTINGS))
 

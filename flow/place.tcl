@@ -12,7 +12,9 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # under a blockage.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set column_limit [create_blockage -max_density [expr {round(100 * $::env(COLUMN_MAX_DENSITY))}] -region [list \
+# Global placement holds the column to COLUMN_PLACE_DENSITY, which may lie under the check's
+# COLUMN_MAX_DENSITY, because repair and legalization add to the column afterwards.
+set column_limit [create_blockage -max_density [expr {round(100 * $::env(COLUMN_PLACE_DENSITY))}] -region [list \
   [[odb::dbDoubleProperty_find $block column_left] getValue] [expr {[$core yMin] / double($dbu)}] \
   [[odb::dbDoubleProperty_find $block column_right] getValue] [expr {[$core yMax] / double($dbu)}]]]
 
@@ -69,8 +71,103 @@ foreach pair $gaps {
   puts "gap limit [format {%.2f %.2f %.2f %.2f} {*}$gap]"
 }
 
+# stretches of channels held to a density of their own during global placement: a list of
+# {density x0 y0 x1 y1} in um (CHANNEL_LIMITS), lifted with the others before legalization
+foreach limit $::env(CHANNEL_LIMITS) {
+  lassign $limit density x0 y0 x1 y1
+  lappend gap_limits [create_blockage -max_density [expr {round(100 * $density)}] -region [list $x0 $y0 $x1 $y1]]
+  puts "channel limit $limit"
+}
+
+# A placement may start from another layout's placement (PLACE_START_DEF, revision A's for revision B):
+# each cell takes its x there, and its y mapped band by band between the macro rows of the two
+# outlines, so that a channel keeps the cells of the same channel, squeezed or stretched to its height,
+# and a macro row keeps its cells at the same height beside its macros. Cells that the other layout
+# lacks are left to the placer.
+proc macro_bands {boxes} {
+  set bands {}
+  foreach box [lsort -real -index 0 $boxes] {
+    lassign $box low high
+    if {[llength $bands] && $low < [lindex $bands end 1]} {
+      lset bands end 1 [expr {max([lindex $bands end 1], $high)}]
+    } else {
+      lappend bands [list $low $high]
+    }
+  }
+  return $bands
+}
+
+proc map_band_y {y from to} {
+  for {set index 1} {$index < [llength $from]} {incr index} {
+    if {$y < [lindex $from $index] || $index == [llength $from] - 1} {
+      set low [lindex $from [expr {$index - 1}]]
+      set high [lindex $from $index]
+      set new_low [lindex $to [expr {$index - 1}]]
+      set new_high [lindex $to $index]
+      return [expr {$new_low + ($y - $low) * double($new_high - $new_low) / ($high - $low)}]
+    }
+  }
+}
+
+proc place_from_def {def_file} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)} $text -> start_die_height]} {
+    error "no die area in $def_file"
+  }
+  set start_places [dict create]
+  set from_boxes {}
+  set to_boxes {}
+  foreach {- name master status x y} [regexp -all -inline -line {^ *- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \)} $text] {
+    set master_object [[ord::get_db] findMaster $master]
+    if {$master_object ne "NULL" && [$master_object isBlock]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "macro $name of $def_file is not in this design"
+      }
+      lappend from_boxes [list $y [expr {$y + [$master_object getHeight]}]]
+      lappend to_boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    } elseif {$status eq "PLACED"} {
+      dict set start_places $name [list $x $y]
+    }
+  }
+  # band edges from the core's foot to its head; both outlines share the core's margins
+  set from [concat [list [$core yMin]] {*}[macro_bands $from_boxes] [list [expr {[$core yMax] + $start_die_height - [$die yMax]}]]]
+  set to [concat [list [$core yMin]] {*}[macro_bands $to_boxes] [list [$core yMax]]]
+  if {[llength $from] != [llength $to]} {
+    error "the macro rows of $def_file do not match this floorplan"
+  }
+  puts "placement start from $def_file: band edges [join $from { }] -> [join $to { }]"
+  set placed 0
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+      incr left
+      continue
+    }
+    lassign [dict get $start_places $name] x y
+    $inst setLocation $x [expr {round([map_band_y $y $from $to])}]
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  puts "placement start: $placed cells placed, $left left to the placer"
+}
+
 # first placement orders the scan chains
-global_placement -random_seed $::env(PLACE_SEED) -density $::env(PLACE_DENSITY)
+if {$::env(PLACE_START_DEF) ne ""} {
+  place_from_def $::env(PLACE_START_DEF)
+  global_placement -random_seed $::env(PLACE_SEED) -incremental -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -random_seed $::env(PLACE_SEED) -density $::env(PLACE_DENSITY)
+}
 scan_stitch_chains
 
 global_placement -random_seed $::env(PLACE_SEED) -incremental -timing_driven -density $::env(PLACE_DENSITY)
