@@ -166,7 +166,9 @@ Revision B gives up one tenth of revision A's free area as die area. At the die 
 
 Every channel of both revisions keeps more than 40 um. Channel heights follow the count of nets on the macro sides that face each channel, with the pixel ports added to channel B, and revision A adds the strip to channels N, A and B, so channel S is the same in both. The buffer macros are turned R0 or MX so that their read data faces a shared channel.
 
-The gaps between neighbouring macros of a row, and the strips between a macro and the west or east core edge, are the only paths across a macro row outside the logic column. Global placement holds them to ``GAP_MAX_DENSITY`` (20%), so that the nets that cross between channels find free tracks there. The limit is lifted before legalization, and the cells that drive the pins inside a gap may stand in it. Its effect on global routing is recorded in ``runs/congestion_macro_gaps.rst``.
+The gaps between neighbouring macros of a row, and the strips between a macro and the west or east core edge, are the only paths across a macro row outside the logic column. Global placement holds them to ``GAP_MAX_DENSITY`` (20% on revision A), so that the nets that cross between channels find free tracks there. The limit is lifted before legalization, and the cells that drive the pins inside a gap may stand in it. Its effect on global routing is recorded in ``runs/congestion_macro_gaps.rst``.
+
+Revision B's channels must hold the cells of revision A's in 17 to 25% less height. Its placement starts from revision A's: each cell keeps its x and has its y mapped band by band between the macro rows of the two outlines, and global placement goes on from there (``PLACE_START_DEF``). Global placement then holds the gaps to 55%, the logic column to 58% (the check after placement stays at 60%), and three stretches of channel that its global route found crowded to a density of their own (``CHANNEL_LIMITS``): channel A west between banks 1 and 4 and the column to 45%, and channels B and S west beside LUT 2 to 60%. The trials are recorded in ``runs/revb_placement_start.rst``.
 
 The met5 straps stand for the top's straps at 1.6 um width, 27.2 um pitch and 13.6 um offset, set in one place in ``flow/flow.mk``. These values are the block's assumption until the integration notes give the top's, and must be checked against them.
 

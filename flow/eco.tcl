@@ -6,6 +6,7 @@ source $flow_dir/fill.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/clock_tree.tcl
+source $flow_dir/droute.tcl
 free_scan_ports
 if {[llength [info commands route_opt_settings]]} {
   route_opt_settings
@@ -286,6 +287,14 @@ proc route_patch {masters} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
   }
+
+  # Violations that the patch's call leaves get the route stage's rounds of rip-up: on revision B's
+  # routed layout of e57a7b1 the call ended with 25 shorts, and extraction then refused the layout.
+  set violations [route_violation_count $::env(STAGE_DIR)/route_drc_patch.rpt]
+  puts "route patch: $violations violations after its call"
+  set violations [ripup_rounds $violations $::env(STAGE_DIR)/route_drc_patch.rpt $::env(DROUTE_RIPUP_ROUNDS) \
+    $::env(STAGE_DIR)/route_drc_patch_ripup]
+  puts "route patch: $violations violations after rip-up"
 }
 
 # Fill and decap cells from the route stage's filler_placement. The layout database reads the kit's
@@ -311,6 +320,16 @@ proc violation_counts {} {
   set_max_transition $::count_limit [current_design]
   return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas] $slew_at_limit]
+}
+
+# The routed layout goes on as it was, with the reason in the ECO's report.
+proc drop_patch {summary reason} {
+  puts $summary "patch dropped: $reason; the routed layout is kept"
+  close $summary
+  foreach file {demura.odb demura.def demura.v demura.spef} {
+    file copy -force $::env(RUN_DIR)/route/$file $::env(STAGE_DIR)/$file
+  }
+  exit 0
 }
 
 # violations left by the route
@@ -364,7 +383,11 @@ if {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0 && [llength [info commands eco_
   place_fill
   global_connect
   check_placement
-  extract_parasitics -ext_model_file $platform_rules
+  # Extraction refuses a layout with shorts (RCX-0577), which drops the patch.
+  if {[catch {extract_parasitics -ext_model_file $platform_rules} message]} {
+    set summary [open $::env(STAGE_DIR)/eco.rpt w]
+    drop_patch $summary "extraction refused the patched layout ($message)"
+  }
   write_spef $::env(STAGE_DIR)/demura.spef
   read_spef $::env(STAGE_DIR)/demura.spef
 } elseif {[tcl::mathop::+ {*}[lrange $before 0 4]] > 0} {
@@ -438,12 +461,7 @@ foreach index {0 1 3 4 5} {
   }
 }
 if {$worse} {
-  puts $summary "patch dropped: the routed layout is kept"
-  close $summary
-  foreach file {demura.odb demura.def demura.v demura.spef} {
-    file copy -force $::env(RUN_DIR)/route/$file $::env(STAGE_DIR)/$file
-  }
-  exit 0
+  drop_patch $summary "it leaves more violations than it found"
 }
 close $summary
 

@@ -273,7 +273,7 @@ $(RUN_DIR)/cts/demura.odb: $(RUN_DIR)/cts/inputs.sha
 	STAGE_DIR=$(@D) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; rm -f $@; exit 1; }
 
 $(RUN_DIR)/route/inputs.sha: $(RUN_DIR)/cts/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/route.tcl \
+	$(call input_stamp,$(RUN_DIR)/cts/demura.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/route.tcl flow/droute.tcl \
 	  flow/repair.tcl flow/report_timing.tcl flow/clock_tree.tcl $(PNR_HOOKS),\
 	  ROUTE_OPT_TOOL_ARGS ROUTE_REPAIR_TOOL_ARGS ROUTE_MAX_OVERFLOW ROUTE_REPAIR_DESIGN ROUTE_REPAIR_SETUP ROUTE_SIZE_SLEW_LATE DROUTE_MAX_SETUP_MISS DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS CLOCK_SINK_SLEW_MAX CLOCK_NODE_SLEW_MAX $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
@@ -282,8 +282,8 @@ $(RUN_DIR)/route/demura.odb: $(RUN_DIR)/route/inputs.sha
 	@cat $(@D)/route.rpt
 
 $(RUN_DIR)/eco/inputs.sha: $(RUN_DIR)/route/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/eco.tcl flow/repair.tcl flow/clock_tree.tcl flow/report_timing.tcl $(PNR_HOOKS),\
-	  CLOCK_SINK_SLEW_MAX DROUTE_TIME_LIMIT ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_MACRO_CAP_LIMIT ECO_MACRO_CAP_SHARE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
+	$(call input_stamp,$(RUN_DIR)/route/demura.odb $(RUN_DIR)/route/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/fill.tcl flow/eco.tcl flow/droute.tcl flow/repair.tcl flow/clock_tree.tcl flow/report_timing.tcl $(PNR_HOOKS),\
+	  CLOCK_SINK_SLEW_MAX DROUTE_TIME_LIMIT DROUTE_RIPUP_ROUNDS ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_NEIGHBOUR_DISTANCE ECO_MACRO_CAP_LIMIT ECO_MACRO_CAP_SHARE ECO_SLEW_LIMIT SDC_SLEW_LIMIT ECO_SLEW_MARGIN \
 	  ECO_CAP_MARGIN ECO_TOOL_ARGS ROUTE_OPT_TOOL_ARGS $(CTS_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
