@@ -288,12 +288,20 @@ proc route_patch {masters} {
       -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
   }
 
-  # Violations that the patch's call leaves get the route stage's rounds of rip-up: on revision B's
-  # routed layout of e57a7b1 the call ended with 25 shorts, and extraction then refused the layout.
-  set violations [route_violation_count $::env(STAGE_DIR)/route_drc_patch.rpt]
-  puts "route patch: $violations violations after its call"
-  set violations [ripup_rounds $violations $::env(STAGE_DIR)/route_drc_patch.rpt $::env(DROUTE_RIPUP_ROUNDS) \
-    $::env(STAGE_DIR)/route_drc_patch_ripup]
+  # Violations that the patch's call leaves get further calls from its wires and then the route stage's
+  # rounds of rip-up, as the route stage's own do: on revision B's routed layout of e57a7b1 the call
+  # ended with 25 shorts, and extraction then refused the layout. Rip-up alone took those 25 to 865
+  # and then 718, where the layout tool's repair closed 5 shorts in three further calls.
+  set violations [route_violation_count $::env(STAGE_DIR)/route_drc_patch_1.rpt]
+  puts "route patch call 1: $violations violations"
+  for {set call 2} {$violations > 0 && $call <= $::env(DROUTE_CALLS)} {incr call} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+    set violations [route_violation_count $::env(STAGE_DIR)/route_drc_patch_$call.rpt]
+    puts "route patch call $call: $violations violations"
+  }
+  set violations [ripup_rounds $violations $::env(STAGE_DIR)/route_drc_patch_[expr {min($call - 1, $::env(DROUTE_CALLS))}].rpt \
+    $::env(DROUTE_RIPUP_ROUNDS) $::env(STAGE_DIR)/route_drc_patch_ripup]
   puts "route patch: $violations violations after rip-up"
 }
 

@@ -165,7 +165,7 @@ Revision B's place stage refuses a placement whose logic column ends above 60 % 
    * - the decode lanes' registers held to the column, to eight slabs of it, or lanes 0 to 4 to the column
      - column at 0.653 (refused), 714,033 and 466,233 tracks, with setup at -12 to -17 ns
 
-With the column at 60 %, revision B's channels must hold about 83 % of their rows on average, against about 69 % on revision A (cell areas of the placements of seed 4 and seed 3), and an even spread does not route either: revision A with every region between 0.58 and 0.72 gave 14,145 tracks. Holding registers alone in a region leaves their logic behind, because the logic cells of the flat netlist carry no module name. In the congestion reports of seeds 3 and 4 the worst gcells lie in channel S (west for seed 3, east for seed 4), and the named nets through them belong mostly to the dispatcher, the write arbiter and the decode lanes, whose registers spread 280 to 600 um (one standard deviation) in x for seed 4. A structural placement of the lanes needs their logic cells named by module (for example, synthesis that keeps the lanes' hierarchy in the cell names), which was not tried. None of these trials is in the flow, and revision B has no routed layout of netlist 5.
+With the column at 60 %, revision B's channels must hold about 83 % of their rows on average, against about 69 % on revision A (cell areas of the placements of seed 4 and seed 3), and an even spread does not route either: revision A with every region between 0.58 and 0.72 gave 14,145 tracks. Holding registers alone in a region leaves their logic behind, because the logic cells of the flat netlist carry no module name. In the congestion reports of seeds 3 and 4 the worst gcells lie in channel S (west for seed 3, east for seed 4), and the named nets through them belong mostly to the dispatcher, the write arbiter and the decode lanes, whose registers spread 280 to 600 um (one standard deviation) in x for seed 4. A structural placement of the lanes needs their logic cells named by module (for example, synthesis that keeps the lanes' hierarchy in the cell names), which was not tried. None of these trials is in the flow. Revision B's placement now starts from revision A's, which gave it a routed layout of netlist 5 (``runs/revb_placement_start.rst``).
 
 The build of f4b2ecf
 --------------------
