@@ -188,7 +188,23 @@ Setup is +0.145 ns in mode func and +0.132 ns in mode shift at ss, and hold +0.0
 
 The own checks of revision A passed four-state reset and utilization (43.05 %) and failed scan and clocks. The scan script stopped after the last flops of chains 0 and 1, where repair had turned the AND gate with ``scan_mode`` into a ``nand2`` and an ``inv_1``. The script now follows such a ``nand2`` (commit e52870f), and ``make check-scan`` on the same netlist passed: eight chains of 1,326 or 1,327 flops, each shifted 301 bits. The clock check failed its targets at ss as before (clk_pix 6.202 ns latest, 5.558 ns mean, skew 1.090 ns), which ``signoff/pending`` lists.
 
+The build of cf07851
+--------------------
+
+A fresh clone of cf07851 beside the project's lock, with ``build/`` empty, built both revisions (``runs/revb_placement_start.rst`` gives how its steps ran). Revision A's route stage read the same gate line as before (``global route: overflow 286, setup WNS -0.361 ns, hold WNS 0.143 ns``), its ECO gave the same report, and its final DEF is the same as that of the build of f4b2ecf, byte for byte. Its sign-off, with ``--record``, wrote the same figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 5 pins over; worst _37104_/Y 0.5338 ns (at most 0.5), load_slew82475/A 0.5338 ns (at most 0.5)
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN demura (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks passed four-state reset, utilization (43.05 %) and scan (eight chains of 1,326 or 1,327 flops), and failed the clock check's targets as before (clk_pix 6.202 ns latest, 5.558 ns mean, skew 1.090 ns at ss).
+
 Not checked
 -----------
 
-Each placement above is one draw. The clocks group of e5 was not read. The comparison of revision B's strip (``make strip-cost``) needs revision B's routed layout and failed on its placement in the build of f4b2ecf; it was not run again. No fresh clone of 97a486a was built: revision B of this build was rebuilt from its placement in the folder of f4b2ecf, whose other stages the commits between did not change.
+Each placement above is one draw. The clocks group of e5 was not read. The comparison of revision B's strip (``make strip-cost``) needs revision B's routed layout and failed on its placement in the build of f4b2ecf; it ran in the build of cf07851 (``runs/revision_b_strip.rst``). No fresh clone of 97a486a was built: revision B of this build was rebuilt from its placement in the folder of f4b2ecf, whose other stages the commits between did not change.

@@ -136,3 +136,66 @@ The route stage's gate (2,500 tracks, setup within 3 ns) was read for four place
 In a11 the hold repair on the global routes (598 buffers and 290 delay cells in mode shift, with 1,100 ends at first) and the sizing for slew that follows it crowded channel N west above bank 0 (x 450 to 760 um, y 1,290 to 1,540 um), where the overflow rose from under 200 to over 3,000 tracks. a13, with more room in the gaps, passed the gate.
 
 a13 was taken: revision B starts from revision A's placement, its gaps are held to 0.55 and the three stretches of channel to 0.45, 0.60 and 0.60, and its column to 0.58 (``flow/flow.mk``). The place stage of the committed flow gave the same placed DEF as a13's, byte for byte, and revision A's placement is unchanged by the new code (its placed DEF is the same as in the build of f4b2ecf).
+
+The ECO on revision B's routed layout
+-------------------------------------
+
+A fresh clone of e57a7b1 (``make signoff``, the flow's 6 threads) routed revision B with the same DEF as a13 at 4 threads, byte for byte:
+
+.. code-block:: text
+
+   global route overflow 1080
+   detailed route violations 0
+   antenna violations 0
+   slew violations 30, capacitance violations 2
+   hold endpoints in mode shift 0
+
+Setup after extraction was +0.168 ns at ss and hold +0.400 ns at ss, with no failing end in either mode. The ECO's repair by the layout tool found 219 pins over its count limit of 0.44 ns (30 over 0.5 ns) and 2 over their capacitance limits. Its route patch (clock repeaters, SRAM outputs buffered, hold padded again) then ended its routing call with 25 shorts, extraction refused the layout (``RCX-0577``, 45 faults) and the stage stopped. Two changes to the ECO followed:
+
+- commit cd3c2a0 gave the patch the route stage's rounds of rip-up and drops a patch that extraction refuses. On the same routed layout the rounds took the 25 shorts to 865 and then 718 violations, and the run was stopped;
+- commit cf07851 makes up to ``DROUTE_CALLS`` further routing calls from the patch's wires before the rip-up, as the route stage does. In the build of cf07851 below the calls left 25, 14 and 1 violations, and one round of rip-up of 2 nets ended at 0.
+
+The patched layout then had more violations than the routed one, and the ECO dropped it:
+
+.. code-block:: text
+
+   violations             before    after
+   setup                       0        1
+   hold                        0        0
+   slew at 0.44 ns           219      297
+   capacitance                 2        5
+   antenna                     0        0
+   slew at 0.5 ns             30      108
+   hold in mode shift          0        0
+   detailed route              -        0
+   unrouted nets               -        0
+   patch dropped: it leaves more violations than it found; the routed layout is kept
+
+Revision B's final layout is therefore the route stage's, with its antenna check clean (0 nets, 0 pins before and after the antenna stage). Its slew and load are the open items below.
+
+The build of cf07851
+--------------------
+
+A fresh clone of cf07851 beside the project's lock, with ``build/`` empty, ran ``make signoff`` at the flow's 6 threads. Revision B's route stage repeated the routed DEF of the build of e57a7b1 byte for byte, and its ECO ended as above. ``make signoff`` was stopped during revision B's ECO, once revision A's layout stood, and revision A's sign-off was started by hand; the rest of its steps then ran by hand in its order from the same folder, each with its own flags: revision B's sign-off with ``--record``, the own checks of both revisions and the checks of revision B against revision A. Revision B's sign-off, 1,712 s to its last group:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/ss_100C_1v60: 28 pins over; worst clkbuf_4_0_0__00506_/A 0.7425 ns (at most 0.5), clkbuf_5_0_0__00502_/A 0.6476 ns (at most 0.5)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst g_bank[3].u_port.u_ram.u_macro/dout1[29] 47.83 fF (at most 27.56)
+         fail slew/func/tt_025C_1v80: 1 pins over; worst clkbuf_4_0_0__00506_/A 0.5021 ns (at most 0.5)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/tt_025C_1v80: 151.53 ps (at most 150), u_decoder.g_lane[0].u_lane.pack_full$_DFF_PP0_/CLK; 6 of 10611 pins over
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF FAIL demura_revb (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.325 ns at ss in mode func (from the pixel-domain reset synchronizer to the first stage of a synchronizer in the receiver) and +2.734 ns in mode shift, and hold +0.067 ns at ff and +0.474 ns at ss. Power is 129.7 mW and the IR drop 0.037 %. The capacitance and slew misses are those that the dropped ECO patch was for. Both groups are now listed in ``signoff/pending`` (``demura_revb:electrical``, ``demura_revb:clocks``), which the clone did not yet hold, so this run reads them as failed.
+
+The own checks of revision B passed four-state reset, utilization (47.78 %) and scan (eight chains of 1,326 or 1,327 flops, each shifted 300 or 301 bits), and failed the clock check's targets at every corner (clk_pix up to 6.114 ns at ss, mean 5.633 ns, skew 0.874 ns), as revision A does. Its west, east and south pins passed the check against revision A's on the placed and the final layouts, and its netlist the check of its source. ``make strip-cost`` wrote the tables of ``runs/revision_b_strip.rst``.
+
+Not checked
+-----------
+
+Each placement above is one draw of the placer from revision A's placement; how far revision B's result depends on that draw, or on revision A's seed, was not tried. The route stage's result was the same at 4 and 6 threads; the ECO's was read at 6 threads only. The three stretches of channel are given in um in the frozen floorplan of revision B, and a change of its macro places would need them again.

@@ -21,5 +21,17 @@ demura_revb,bench_decode_clocks,848
 demura_revb,bench_decode_lanes,8
 demura_revb,bench_pixel_latency,7
 demura_revb,bench_pixel_rate_pct,100
+demura_revb,cell_area_um2,766897
+demura_revb,core_area_um2,3.88969e+06
 demura_revb,decode_lane_clocks,6784
+demura_revb,die_area_um2,3.93353e+06
+demura_revb,excepted_endpoints,2350
+demura_revb,exceptions,12
+demura_revb,hold_slack_ns,0.066549
+demura_revb,max_delays_ns,10
+demura_revb,period_ns,12.5
+demura_revb,power_mw,129.706
+demura_revb,setup_slack_ns,0.325124
 demura_revb,synth_cells,38507
+demura_revb,timed_endpoints,63220
+demura_revb,wire_length_um,4.04964e+06
