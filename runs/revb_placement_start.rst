@@ -191,7 +191,7 @@ A fresh clone of cf07851 beside the project's lock, with ``build/`` empty, ran `
    PASS  lvs          11 of 11 items passed
    SIGNOFF FAIL demura_revb (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup is +0.325 ns at ss in mode func (from the pixel-domain reset synchronizer to the first stage of a synchronizer in the receiver) and +2.734 ns in mode shift, and hold +0.067 ns at ff and +0.474 ns at ss. Power is 129.7 mW and the IR drop 0.037 %. The capacitance and slew misses are those that the dropped ECO patch was for. Both groups are now listed in ``signoff/pending`` (``demura_revb:electrical``, ``demura_revb:clocks``), which the clone did not yet hold, so this run reads them as failed.
+Setup is +0.325 ns at ss in mode func (from the pixel-domain reset synchronizer to the first stage of a synchronizer in the receiver) and +2.734 ns in mode shift, and hold +0.067 ns at ff and +0.474 ns at ss. Power is 129.7 mW and the IR drop 0.037 %. The capacitance and slew misses are those that the dropped ECO patch was for. Both groups are now listed in ``signoff/pending`` (``demura_revb:electrical``, ``demura_revb:clocks``), which the clone did not yet hold, so this run reads them as failed. With those rows (commit 6562698), ``signoff run signoff/demura_revb.toml --only electrical,clocks -j 6`` on the same layout read both groups as open (``SIGNOFF PARTIAL demura_revb (not signed off): 0 passed; open: clocks, electrical``, the other groups not run).
 
 The own checks of revision B passed four-state reset, utilization (47.78 %) and scan (eight chains of 1,326 or 1,327 flops, each shifted 300 or 301 bits), and failed the clock check's targets at every corner (clk_pix up to 6.114 ns at ss, mean 5.633 ns, skew 0.874 ns), as revision A does. Its west, east and south pins passed the check against revision A's on the placed and the final layouts, and its netlist the check of its source. ``make strip-cost`` wrote the tables of ``runs/revision_b_strip.rst``.
 
