@@ -264,7 +264,7 @@ The unit testbenches in ``tb/unit`` take the same file list as the top-level tes
      - Stimulus
    * - ``demura_decoder_tb``
      - ``demura_decoder``
-     - line packets of 810 random blocks checked word by word against a behavioural decode, abandoned lines, a new frame and an aborted packet mid line, and the decode pace below
+     - line packets of 810 random blocks checked word by word against a behavioural decode, abandoned lines, a new frame and an aborted packet mid line, the decode pace below, and the arbiter's round-robin start after dropped words (below)
    * - ``demura_pixel_tb``
      - line control, correction reader, bank ports and interpolation lanes
      - two frames of pixels read from a line buffer filled by the testbench, with two abandoned lines
@@ -272,9 +272,11 @@ The unit testbenches in ``tb/unit`` take the same file list as the top-level tes
      - ``demura_receiver`` with the top's reset synchronizers
      - frames, held headers, stream errors, a cut LUT packet, a 600-word line at one word per clock, and resets of either clock inside packets
 
+The decoder's testbench fails a write whose half, bank, row or data is unknown, since check_write would pass such a write unseen. Its last section tests the write arbiter's round-robin start. The blocks of a line whose claim line control refuses are decoded and their words dropped, so the next block goes to the lane after them while the arbiter's search still starts after the last lane that it granted. Each of ``LANES`` + 1 trials starts a new frame, drops one block of line 0 under a refused claim, and then sends the first 10 blocks of line 1, whose 20 words must all be written, each once and with its decoded value. The first block written in a trial thus lies one lane past the start of the search and 11 lanes past that of the trial before. Eleven is prime to every lane count from 2 to 8, so the trials after the first put that block once into every lane, lane 0 among them, where the search must wrap round from the last lane. That wrap is not visible at the ports, so the testbench counts the grants that make it on the arbiter's own signals and fails when the trials made none (``arbiter's start: 7 trials, 1 grants wrapped round to lane 0`` at 6 lanes, seed 1). With 11 blocks a line, a step of 12, the count was seen to read 0 at 6 lanes and the testbench to fail.
+
 A testbench prints ``BENCH PASS`` at the end of a clean run. On a fault, and when its watchdog expires, it prints ``BENCH FAIL`` and stops on ``$fatal``, so the simulator exits with status 1. ``make sim-unit`` and ``make sim-pace`` keep each log in ``build/unit`` and fail when the simulator exits with another status than 0 or the log has no ``BENCH PASS``. Both targets run every testbench or lane count before they fail.
 
-Both targets were seen to fail on faulty copies of one RTL file given on the make command line as ``RTL_FILES``. A packet parser that inverts bit 8 of every payload word made ``make sim-unit`` fail with ``BENCH FAIL 23 errors`` and ``demura_receiver_tb: the simulator exited with status 1``. A decode lane that weights the transform row of 36 by 37 made ``make sim-pace`` fail at 6, 7 and 8 lanes, starting with ``word 10 of half 0 is 4ba180af, expected 4ba280af``. A dispatcher that never takes a word and a receiver that holds ``map_ready`` low ran into the watchdogs (``BENCH FAIL watchdog at cycle 40001`` and ``BENCH FAIL watchdog at 3000000.0 ns``), also with status 1. Before the testbenches stopped on ``$fatal``, both targets passed on the first two copies.
+Both targets were seen to fail on faulty copies of one RTL file given on the make command line as ``RTL_FILES``. A packet parser that inverts bit 8 of every payload word made ``make sim-unit`` fail with ``BENCH FAIL 23 errors`` and ``demura_receiver_tb: the simulator exited with status 1``. A decode lane that weights the transform row of 36 by 37 made ``make sim-pace`` fail at 6, 7 and 8 lanes, starting with ``word 10 of half 0 is 4ba180af, expected 4ba280af``. A write arbiter whose search wraps round only past ``LANES`` rather than at it (``lane > LANES`` in ``demura_write_arbiter.sv``) made ``make sim-pace`` fail at 6 and 7 lanes, starting with ``unknown half, bank, row or data on write bus 0`` in the trials of the arbiter's start and, at 6 lanes, ``trial 4 of the arbiter's start wrote 18 of the 20 words of line 1``. At 8 lanes that copy is equal to the RTL, since the lane number 8 in three bits is lane 0, so no output can show it there. A dispatcher that never takes a word and a receiver that holds ``map_ready`` low ran into the watchdogs (``BENCH FAIL watchdog at cycle 40001`` and ``BENCH FAIL watchdog at 3000000.0 ns``), also with status 1. Before the testbenches stopped on ``$fatal``, both targets passed on the first two copies.
 
 Decode pace by lane count
 -------------------------

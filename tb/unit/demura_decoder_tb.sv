@@ -11,6 +11,9 @@ module demura_decoder_tb;
   // The last write of a line comes 24 clocks after its last word. The 7
   // clocks beyond that are for blocks still in the bit buffer at that word.
   localparam int PACE_FILL = 30;
+  // blocks of each short line in the trials of the arbiter's start; one
+  // more than that is 11, which no lane count from 2 to 8 divides
+  localparam int SHORT_BLOCKS = 10;
 
   localparam int TRANSFORM [8][8] = '{
     '{64, 64, 64, 64, 64, 64, 64, 64},
@@ -130,6 +133,7 @@ module demura_decoder_tb;
   int          complete_cycle [2];
   logic [1:0]  half_open_before;
   int          claims = 0;
+  bit          refuse_claims = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,6 +148,9 @@ module demura_decoder_tb;
         if (!half_free[claim_line[0]]) begin
           fail($sformatf("line %0d claimed a half that is not free", claim_line));
         end
+      end
+      // a claim that line control refuses leaves the half free and closed
+      if (claim_valid && !refuse_claims) begin
         half_free[claim_line[0]] <= 1'b0;
         half_open[claim_line[0]] <= 1'b1;
         half_line[11*claim_line[0] +: 11] <= claim_line;
@@ -154,8 +161,15 @@ module demura_decoder_tb;
           written[claim_line[0]][i] = 1'b0;
         end
       end
+      // An unknown address or half would pass the checks of check_write
+      // unseen, as indexes that select nothing.
+      if ($isunknown(write_valid)) begin
+        fail("write_valid is unknown");
+      end
       for (int bus = 0; bus < 2; bus++) begin
-        if (write_valid[bus]) begin
+        if (write_valid[bus] && $isunknown({write_half[bus], write_bank[3*bus +: 3], write_row[9*bus +: 9], write_data[32*bus +: 32]})) begin
+          fail($sformatf("unknown half, bank, row or data on write bus %0d", bus));
+        end else if (write_valid[bus]) begin
           check_write(write_half[bus], write_bank[3*bus +: 3], write_row[9*bus +: 9], write_data[32*bus +: 32]);
         end
       end
@@ -355,14 +369,57 @@ module demura_decoder_tb;
       line_stream.push_back(1'b0);
     end
     bits = line_stream.size();
-    source_count = bits / 32;
+    load_stream(line);
+    $display("line %0d: %0d words, %0.1f bits per block", line, source_count, real'(bits) / 810.0);
+  endtask
+
+  task automatic load_stream(input int line);
+    source_count = line_stream.size() / 32;
     for (int w = 0; w < source_count; w++) begin
       for (int k = 0; k < 32; k++) begin
         source_words[w][31-k] = line_stream[32*w + k];
       end
     end
     source_line = 11'(line);
-    $display("line %0d: %0d words, %0.1f bits per block", line, source_count, real'(bits) / 810.0);
+  endtask
+
+  // A packet of the first blocks of a line only. It is filled with ones,
+  // which read as the length of a block longer than what is left, so the
+  // dispatcher sends no block after the last one and ends the line there.
+  task automatic build_short_line(input int line, input int blocks);
+    bit block [$];
+    int correction [8];
+    int half;
+    half = line % 2;
+    line_stream = {};
+    for (int b = 0; b < blocks; b++) begin
+      make_block(MIXED, 0, block);
+      append_bits(line_stream, block.size(), 7);
+      foreach (block[k]) begin
+        line_stream.push_back(block[k]);
+      end
+      decode_block(block, int'(step[7:0]), correction);
+      for (int w = 0; w < 2; w++) begin
+        for (int m = 0; m < 4; m++) begin
+          expected[half][2*b+w][8*m +: 8] = 8'(correction[4*w + m]);
+        end
+      end
+    end
+    while (line_stream.size() % 32 != 0) begin
+      line_stream.push_back(1'b1);
+    end
+    load_stream(line);
+  endtask
+
+  task automatic send_short_line(input int line, input int blocks);
+    while (!half_free[line % 2]) begin
+      @(posedge clk);
+    end
+    build_short_line(line, blocks);
+    @(negedge clk);
+    source_index = 0;
+    source_active = 1'b1;
+    finish_line();
   endtask
 
   task automatic start_line(input int line, input line_kind_t kind, input int equal_length = 0);
@@ -399,6 +456,27 @@ module demura_decoder_tb;
     end
   endtask
 
+  task automatic new_frame();
+    @(negedge clk);
+    frame_take = 1'b1;
+    source_active = 1'b0;
+    @(negedge clk);
+    frame_take = 1'b0;
+  endtask
+
+  // Where the arbiter's search passes its last lane to grant lane 0 is not
+  // visible at the ports, so the bench counts those grants on the arbiter's
+  // own signals, and the trials of the arbiter's start fail if they made none.
+  int wrap_grants = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_write_arbiter.grant && dut.u_write_arbiter.first_lane != '0
+        && dut.u_write_arbiter.request[0]
+        && (dut.u_write_arbiter.request >> dut.u_write_arbiter.first_lane) == '0) begin
+      wrap_grants++;
+    end
+  end
+
   task automatic pulse_abandon(input int line);
     @(negedge clk);
     abandon_valid = 1'b1;
@@ -432,6 +510,7 @@ module demura_decoder_tb;
 
   int decode_clocks;
   int claims_before;
+  int wraps_before;
 
   int seed = 7;
 
@@ -508,15 +587,45 @@ module demura_decoder_tb;
     wait_complete(0, 2000);
 
     // long blocks at one word per clock
-    @(negedge clk);
-    frame_take = 1'b1;
-    @(negedge clk);
-    frame_take = 1'b0;
+    new_frame();
     pace_line(0, EQUAL, 127);
     pace_line(1, EQUAL, 123);
     pace_line(2, EQUAL, 117);
     pace_line(3, EQUAL, 103);
     pace_line(4, UNIFORM);
+
+    // the arbiter's start after dropped words
+    // The blocks of a line whose claim line control refuses are still
+    // decoded, and their words dropped. The next block then goes to the lane
+    // after them, while the arbiter's search starts after the last lane that
+    // it granted. Each trial drops one block of line 0 and then writes the
+    // first SHORT_BLOCKS blocks of line 1, so the first block written in a
+    // trial lies one lane past the start of the search, and 11 lanes past
+    // the one of the trial before. As 11 is prime to the lane count, the
+    // trials after the first put that block once into every lane, lane 0
+    // among them, where the search must wrap round from the last lane.
+    wraps_before = wrap_grants;
+    for (int trial = 0; trial <= LANES; trial++) begin
+      new_frame();
+      refuse_claims = 1'b1;
+      send_short_line(0, 1);
+      repeat (PACE_FILL) @(posedge clk);
+      refuse_claims = 1'b0;
+      send_short_line(1, SHORT_BLOCKS);
+      for (int wait_clocks = 0; wait_clocks < 200 && written_count[1] < 2 * SHORT_BLOCKS; wait_clocks++) begin
+        @(posedge clk);
+      end
+      repeat (2) @(posedge clk);
+      // a word of the refused line would have been a write to a closed half
+      if (written_count[1] != 2 * SHORT_BLOCKS) begin
+        fail($sformatf("trial %0d of the arbiter's start wrote %0d of the %0d words of line 1",
+                       trial, written_count[1], 2 * SHORT_BLOCKS));
+      end
+    end
+    $display("arbiter's start: %0d trials, %0d grants wrapped round to lane 0", LANES + 1, wrap_grants - wraps_before);
+    if (wrap_grants == wraps_before) begin
+      fail("no trial of the arbiter's start wrapped round to lane 0");
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
