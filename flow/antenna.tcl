@@ -1,11 +1,11 @@
 # Antenna stage: a diode beside every gate pin that OpenROAD's checker (flow/antenna_check.tcl) fails on
-# the ECO's layout, then an incremental route of the touched nets. Where the checker found nothing, the
-# ECO's layout goes on unchanged, file for file.
-# In: RUN_DIR, STAGE_DIR, ANTENNA_REPORT (the checker's report on the ECO's DEF), ANTENNA_DIODE,
+# the trim stage's layout, then an incremental route of the touched nets. Where the checker found nothing, the
+# trim stage's layout goes on unchanged, file for file.
+# In: RUN_DIR, STAGE_DIR, ANTENNA_REPORT (the checker's report on the trim stage's DEF), ANTENNA_DIODE,
 # ANTENNA_DIODE_OFFSET (um out of a macro's edge for the first try of a diode beside a macro pin),
 # ANTENNA_REACH_STEPS (doublings of the reach in which fill makes room for the diodes).
 set flow_dir [file dirname [info script]]
-set input_db $::env(RUN_DIR)/eco/demura.odb
+set input_db $::env(RUN_DIR)/trim/demura.odb
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/fill.tcl
@@ -44,11 +44,11 @@ proc violating_pins {report} {
 
 set pins [violating_pins $::env(ANTENNA_REPORT)]
 set summary [open $::env(STAGE_DIR)/antenna.rpt w]
-puts $summary "gate pins over an antenna ratio on the ECO's layout: [llength $pins]"
+puts $summary "gate pins over an antenna ratio on the trim stage's layout: [llength $pins]"
 if {[llength $pins] == 0} {
   close $summary
   foreach file {demura.odb demura.def demura.v demura.spef} {
-    file copy -force $::env(RUN_DIR)/eco/$file $::env(STAGE_DIR)/$file
+    file copy -force $::env(RUN_DIR)/trim/$file $::env(STAGE_DIR)/$file
   }
   exit 0
 }

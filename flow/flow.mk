@@ -195,6 +195,35 @@ export SDC_SLEW_LIMIT = 0.5
 export ECO_SLEW_MARGIN = 12
 export ECO_CAP_MARGIN = 10
 
+# trim stage (flow/trim.tcl): pins within these shares (percent) of sign-off's limits are mended, as
+# judged with the kit's rules, which give sign-off's own figures on the same DEF (run t1 of
+# runs/trim_stage.rst): slew against SDC_SLEW_LIMIT, load against each pin's limit (the SRAM outputs'
+# against ECO_MACRO_CAP_LIMIT), and register clock-pin slew at the typical corner against
+# TRIM_CLOCK_PIN_SLEW (ns), sign-off's clocks limit.
+# rounds: the first without new clock stages, the second with them, the last for clock skew alone
+export TRIM_ROUNDS = 3
+export TRIM_SLEW_MARGIN = 1
+export TRIM_CAP_MARGIN = 3
+export TRIM_CLOCK_MARGIN = 3
+export TRIM_CLOCK_PIN_SLEW = 0.15
+# A changed cell takes a free stretch of a row, or room made in one of the TRIM_PUSH_ROWS rows nearest
+# to it by pushing at most TRIM_PUSH_CELLS neighbours along the row, after sending at most
+# TRIM_RELOCATE_CELLS of the cells within TRIM_RELOCATE_REACH um to their nearest free stretch, at most
+# TRIM_RELOCATE_DISTANCE um away; where the cell lands more than TRIM_PLACE_REACH um from where it is
+# wanted, the mend is not made. A net gets a repeater only where its farther loads lie more than
+# TRIM_REPEATER_DISTANCE um from the driver.
+export TRIM_PUSH_ROWS = 6
+export TRIM_PUSH_CELLS = 30
+export TRIM_RELOCATE_CELLS = 4
+export TRIM_RELOCATE_REACH = 15
+export TRIM_RELOCATE_DISTANCE = 80
+export TRIM_PLACE_REACH = 30
+# clock skew bound of the project's clock check (CLOCK_SKEW_PCT of flow/checks.mk), and the registers
+# clocked early by design, which it leaves out
+export TRIM_SKEW_PCT = 5
+export TRIM_EARLY_SINKS = $(if $(filter-out 0,$(EARLY_CLOCK_ADVANCE)),$(EARLY_CLOCK_REGISTERS))
+export TRIM_REPEATER_DISTANCE = 50
+
 export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
 export PNR_THREADS
 
@@ -214,7 +243,7 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: floorplan place groute cts route eco antenna FORCE
+.PHONY: floorplan place groute cts route eco trim antenna FORCE
 FORCE:
 
 floorplan: $(RUN_DIR)/floorplan/demura.odb
@@ -223,6 +252,7 @@ groute: $(RUN_DIR)/groute/demura.odb
 cts: $(RUN_DIR)/cts/demura.odb
 route: $(RUN_DIR)/route/demura.odb
 eco: $(RUN_DIR)/eco/demura.odb
+trim: $(RUN_DIR)/trim/demura.odb
 antenna: $(RUN_DIR)/antenna/demura.odb
 final: $(FINAL_DIR)/demura.gds
 
@@ -291,11 +321,27 @@ $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 	@cat $(@D)/eco.rpt
 	@touch $@
 
+# trim stage: the last mends of slew, load and clock-pin slew on the ECO's layout, judged in OpenROAD
+# with the kit's rules for each corner, as sign-off judges the layout (flow/trim.tcl, flow/trim_judge.tcl)
+$(RUN_DIR)/trim/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/eco/demura.odb $(RUN_DIR)/eco/demura.def $(RUN_DIR)/eco/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) \
+	  flow/trim.tcl flow/trim_judge.tcl flow/fill.tcl flow/droute.tcl flow/repair.tcl $(GDS_LEF_FILES) $(MACRO_VIEWS)/*.lib,\
+	  TRIM_ROUNDS TRIM_SLEW_MARGIN TRIM_CAP_MARGIN TRIM_CLOCK_MARGIN TRIM_CLOCK_PIN_SLEW TRIM_PUSH_ROWS TRIM_PUSH_CELLS \
+	  TRIM_RELOCATE_CELLS TRIM_RELOCATE_REACH TRIM_RELOCATE_DISTANCE TRIM_PLACE_REACH \
+	  TRIM_REPEATER_DISTANCE TRIM_SKEW_PCT TRIM_EARLY_SINKS SDC_SLEW_LIMIT \
+	  ECO_MACRO_CAP_LIMIT DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS $(FLOORPLAN_SETTINGS))
+
+$(RUN_DIR)/trim/demura.odb: $(RUN_DIR)/trim/inputs.sha
+	STAGE_DIR=$(@D) OPENROAD=$(OPENROAD) TRIM_LEF_FILES="$(GDS_LEF_FILES)" $(PNR) flow/trim.tcl > $(@D)/trim.log 2>&1 || \
+	  { tail -20 $(@D)/trim.log; rm -f $@; exit 1; }
+	@cat $(@D)/trim.rpt
+	@touch $@
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(addprefix $(MACRO_VIEWS)/,$(addsuffix .lef,$(SRAM_MASTERS)))
 
-# antenna stage: OpenROAD's checker judges the ECO's DEF, the layout tool puts a diode beside each gate
+# antenna stage: OpenROAD's checker judges the trim stage's DEF, the layout tool puts a diode beside each gate
 # pin that it fails and routes them (flow/antenna.tcl), and the checker judges the result, which must be
 # clean. The layout tool's own check passed a net that this checker fails (runs/revb_antenna.rst).
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -305,17 +351,17 @@ ANTENNA_DIODE_OFFSET = 3
 ANTENNA_REACH_STEPS = 3
 ANTENNA_CHECK_THREADS = 4
 OPENROAD ?= openroad
-$(RUN_DIR)/antenna/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
-	$(call input_stamp,$(RUN_DIR)/eco/demura.odb $(RUN_DIR)/eco/demura.def $(RUN_DIR)/eco/demura.spef $(SDC_FILE) \
+$(RUN_DIR)/antenna/inputs.sha: $(RUN_DIR)/trim/demura.odb FORCE
+	$(call input_stamp,$(RUN_DIR)/trim/demura.odb $(RUN_DIR)/trim/demura.def $(RUN_DIR)/trim/demura.spef $(SDC_FILE) \
 	  flow/setup.tcl flow/fill.tcl flow/antenna.tcl flow/antenna_check.tcl $(GDS_LEF_FILES) $(PNR_HOOKS),\
 	  ANTENNA_DIODE ANTENNA_DIODE_OFFSET ANTENNA_REACH_STEPS DROUTE_TIME_LIMIT $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
-	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(RUN_DIR)/eco/demura.def ANTENNA_REPORT=$(@D)/check_eco.rpt \
-	  $(OPENROAD) -no_splash -no_init -threads $(ANTENNA_CHECK_THREADS) -exit flow/antenna_check.tcl > $(@D)/check_eco.log 2>&1 || \
-	  { tail -20 $(@D)/check_eco.log; rm -f $@; exit 1; }
-	@grep '^antenna violations:' $(@D)/check_eco.log
-	STAGE_DIR=$(@D) ANTENNA_REPORT=$(@D)/check_eco.rpt ANTENNA_DIODE=$(ANTENNA_DIODE) \
+	ANTENNA_LEF_FILES="$(GDS_LEF_FILES)" ANTENNA_DEF=$(RUN_DIR)/trim/demura.def ANTENNA_REPORT=$(@D)/check_trim.rpt \
+	  $(OPENROAD) -no_splash -no_init -threads $(ANTENNA_CHECK_THREADS) -exit flow/antenna_check.tcl > $(@D)/check_trim.log 2>&1 || \
+	  { tail -20 $(@D)/check_trim.log; rm -f $@; exit 1; }
+	@grep '^antenna violations:' $(@D)/check_trim.log
+	STAGE_DIR=$(@D) ANTENNA_REPORT=$(@D)/check_trim.rpt ANTENNA_DIODE=$(ANTENNA_DIODE) \
 	  ANTENNA_DIODE_OFFSET=$(ANTENNA_DIODE_OFFSET) ANTENNA_REACH_STEPS=$(ANTENNA_REACH_STEPS) $(PNR) flow/antenna.tcl > $(@D)/antenna.log 2>&1 || \
 	  { tail -20 $(@D)/antenna.log; rm -f $@; exit 1; }
 	@cat $(@D)/antenna.rpt
@@ -330,7 +376,7 @@ $(RUN_DIR)/antenna/demura.odb: $(RUN_DIR)/antenna/inputs.sha
 
 # final layout
 # FINAL_STAGE names the routed stage whose layout becomes the final one: the antenna stage, after the
-# ECO, which mends only the failing ends and took revision A's 27 slew misses after routing to 0 (run F1).
+# ECO and the trim stage.
 FINAL_STAGE ?= antenna
 GDS_CELL_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/,$(addsuffix .gds,$(SRAM_MASTERS)))
