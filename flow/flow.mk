@@ -218,11 +218,17 @@ export TRIM_RELOCATE_CELLS = 4
 export TRIM_RELOCATE_REACH = 15
 export TRIM_RELOCATE_DISTANCE = 80
 export TRIM_PLACE_REACH = 30
+# routing of a round: calls, seconds a call and rounds of rip-up
+export TRIM_DROUTE_CALLS = 2
+export TRIM_DROUTE_TIME_LIMIT = 300
+export TRIM_DROUTE_RIPUP_ROUNDS = 2
 # clock skew bound of the project's clock check (CLOCK_SKEW_PCT of flow/checks.mk), and the registers
 # clocked early by design, which it leaves out
 export TRIM_SKEW_PCT = 5
 export TRIM_EARLY_SINKS = $(if $(filter-out 0,$(EARLY_CLOCK_ADVANCE)),$(EARLY_CLOCK_REGISTERS))
 export TRIM_REPEATER_DISTANCE = 50
+# A repeater takes a free stretch within TRIM_REPEATER_REACH um of its place before it makes room.
+export TRIM_REPEATER_REACH = 100
 
 export REVISION NETLIST SDC_FILE SHIFT_SDC_FILE MACRO_VIEWS RUN_DIR REVISION_A_DIR
 export PNR_THREADS
@@ -328,8 +334,8 @@ $(RUN_DIR)/trim/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
 	  flow/trim.tcl flow/trim_judge.tcl flow/fill.tcl flow/droute.tcl flow/repair.tcl $(GDS_LEF_FILES) $(MACRO_VIEWS)/*.lib,\
 	  TRIM_ROUNDS TRIM_SLEW_MARGIN TRIM_CAP_MARGIN TRIM_CLOCK_MARGIN TRIM_CLOCK_PIN_SLEW TRIM_PUSH_ROWS TRIM_PUSH_CELLS \
 	  TRIM_RELOCATE_CELLS TRIM_RELOCATE_REACH TRIM_RELOCATE_DISTANCE TRIM_PLACE_REACH \
-	  TRIM_REPEATER_DISTANCE TRIM_SKEW_PCT TRIM_EARLY_SINKS SDC_SLEW_LIMIT \
-	  ECO_MACRO_CAP_LIMIT DROUTE_TIME_LIMIT DROUTE_CALLS DROUTE_RIPUP_ROUNDS $(FLOORPLAN_SETTINGS))
+	  TRIM_REPEATER_DISTANCE TRIM_REPEATER_REACH TRIM_SKEW_PCT TRIM_EARLY_SINKS SDC_SLEW_LIMIT \
+	  ECO_MACRO_CAP_LIMIT TRIM_DROUTE_CALLS TRIM_DROUTE_TIME_LIMIT TRIM_DROUTE_RIPUP_ROUNDS $(FLOORPLAN_SETTINGS))
 
 $(RUN_DIR)/trim/demura.odb: $(RUN_DIR)/trim/inputs.sha
 	STAGE_DIR=$(@D) OPENROAD=$(OPENROAD) TRIM_LEF_FILES="$(GDS_LEF_FILES)" $(PNR) flow/trim.tcl > $(@D)/trim.log 2>&1 || \

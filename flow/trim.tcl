@@ -18,6 +18,7 @@
 #     half of the loads that lies farther away;
 #   - any other net whose farther loads lie beyond TRIM_REPEATER_DISTANCE gets a repeater for them,
 #     halfway along the way and beside a macro edge where that point lies on a macro.
+# A repeater takes a free stretch within TRIM_REPEATER_REACH um of its place where there is one.
 # The last of the TRIM_ROUNDS rounds mends clock skew alone: where a clock's register arrivals at the
 # slow corner spread wider than TRIM_SKEW_PCT percent of its period (the project's clock check), the
 # drivers of the leaf nets whose registers come earliest go one size down.
@@ -50,6 +51,9 @@ source $flow_dir/repair.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# the rounds of rip-up (flow/droute.tcl) take the stage's own time limit
+set ::env(DROUTE_TIME_LIMIT) $::env(TRIM_DROUTE_TIME_LIMIT)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -403,7 +407,7 @@ proc mend_round {figures round} {
         set choices {}
         foreach branch $x {
           lassign $branch load_name site_x site_y
-          set choice [find_place $db_master $site_x $site_y]
+          set choice [find_place $db_master $site_x $site_y $::env(TRIM_REPEATER_REACH)]
           if {$choice eq ""} {
             break
           }
@@ -429,7 +433,7 @@ proc mend_round {figures round} {
         foreach entry $choices {
           lassign $entry load_name choice
           # worked out again on the occupancy as it now stands
-          set choice [find_place $db_master {*}[lrange [lindex $x $count] 1 2]]
+          set choice [find_place $db_master {*}[lrange [lindex $x $count] 1 2] $::env(TRIM_REPEATER_REACH)]
           if {$choice eq ""} {
             lappend changes [list "" "net $net_name ($what): branch to $load_name found no room once the others stood"]
             incr count
@@ -452,7 +456,8 @@ proc mend_round {figures round} {
       } elseif {$kind eq "diode"} {
         occupancy_remove $diode_move
       }
-      set choice [find_place $db_master [expr {round($x)}] [expr {round($y)}]]
+      set choice [find_place $db_master [expr {round($x)}] [expr {round($y)}] \
+        [expr {$kind eq "repeater" ? $::env(TRIM_REPEATER_REACH) : ""}]]
       if {$choice eq ""} {
         if {$kind eq "resize"} {
           occupancy_add $driver_inst
@@ -795,12 +800,21 @@ proc free_room {width x y {reserved {}} {limit_um ""}} {
 # pushed counts once, and a relocated neighbour three times its way). Neither the cell nor a relocated
 # neighbour lands farther than TRIM_PLACE_REACH and TRIM_RELOCATE_DISTANCE um away. Returns {cost x y orient moves relocations}
 # for the cell's origin, or "" where there is no such place.
-proc find_place {master x y} {
+proc find_place {master x y {free_reach_um ""}} {
   set reach [expr {$::env(TRIM_PLACE_REACH) * $::dbu}]
   set pad [expr {[$master getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} ? $::site_width : 0}]
   set width [expr {[$master getWidth] + 2 * $pad}]
   set want_x [expr {$x - $pad}]
   set choice ""
+  # A repeater may go farther, to a free stretch within free_reach_um, before it makes room in a packed
+  # channel, whose routing its pushes crowd further.
+  if {$free_reach_um ne ""} {
+    set free [free_room $width $want_x $y {} $free_reach_um]
+    if {$free ne "" && [lindex $free 0] <= $free_reach_um * $::dbu} {
+      lassign $free cost site_x site_y orient
+      return [list [expr {3 * $cost}] [expr {$site_x + $pad}] $site_y $orient {} {}]
+    }
+  }
   set free [free_room $width $want_x $y]
   if {$free ne "" && [lindex $free 0] <= $reach} {
     lassign $free cost site_x site_y orient
@@ -932,8 +946,11 @@ proc clear_fill {insts} {
   return [llength $gone]
 }
 
-# The nets of the changed and moved cells are routed anew, with further calls and rounds of rip-up as
-# in the route stage; returns the violations left.
+# The nets of the changed and moved cells are routed anew, with up to TRIM_DROUTE_CALLS calls of at most
+# TRIM_DROUTE_TIME_LIMIT seconds and TRIM_DROUTE_RIPUP_ROUNDS rounds of rip-up, as in the route stage;
+# returns the violations left, and a round that leaves any is not kept. (On revision B's routed layout
+# the repeaters of a second round in channel A west left 17 spacing faults that further passes did not
+# close.)
 proc route_changed {insts round} {
   foreach net $::dropped_nets {
     if {[$net getWire] ne "NULL"} {
@@ -951,17 +968,17 @@ proc route_changed {insts round} {
   global_route -end_incremental
   set prefix $::env(STAGE_DIR)/route_drc_round${round}
   set violations 0
-  for {set call 1} {$call <= $::env(DROUTE_CALLS)} {incr call} {
+  for {set call 1} {$call <= $::env(TRIM_DROUTE_CALLS)} {incr call} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(DROUTE_TIME_LIMIT)
+      -output_drc $::env(STAGE_DIR)/route_drc.rpt -droute_time_limit $::env(TRIM_DROUTE_TIME_LIMIT)
     set violations [route_violation_count ${prefix}_$call.rpt]
     puts "trim round $round, detailed route call $call: $violations violations"
     if {$violations == 0} {
       break
     }
   }
-  return [ripup_rounds $violations ${prefix}_[expr {min($call, $::env(DROUTE_CALLS))}].rpt \
-    $::env(DROUTE_RIPUP_ROUNDS) ${prefix}_ripup]
+  return [ripup_rounds $violations ${prefix}_[expr {min($call, $::env(TRIM_DROUTE_CALLS))}].rpt \
+    $::env(TRIM_DROUTE_RIPUP_ROUNDS) ${prefix}_ripup]
 }
 
 
