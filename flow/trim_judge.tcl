@@ -158,8 +158,10 @@ foreach clock [all_clocks] {
     if {$early_sink} {
       continue
     }
+    # With three corners loaded the early arrival is the fast corner's; without derates the slow
+    # corner's early and late arrivals agree, and the late one is the slow corner's.
     set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
+    set early $late
     set latest [expr {max($latest, $late)}]
     set leaf [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $leaves $leaf] || $early < [dict get $leaves $leaf]} {
