@@ -200,8 +200,12 @@ export ECO_CAP_MARGIN = 10
 # runs/trim_stage.rst): slew against SDC_SLEW_LIMIT, load against each pin's limit (the SRAM outputs'
 # against ECO_MACRO_CAP_LIMIT), and register clock-pin slew at the typical corner against
 # TRIM_CLOCK_PIN_SLEW (ns), sign-off's clocks limit.
-# rounds: the first without new clock stages, the second with them, the last for clock skew alone
-export TRIM_ROUNDS = 3
+# rounds: the first without new clock stages, the second with them, those from TRIM_SKEW_ROUND on for
+# clock skew alone; a round other than those may widen the skew by TRIM_SKEW_ALLOWANCE ns (moving
+# revision B's clock pins to nearer leaves widened it by 6 ps)
+export TRIM_ROUNDS = 4
+export TRIM_SKEW_ROUND = 3
+export TRIM_SKEW_ALLOWANCE = 0.01
 export TRIM_SLEW_MARGIN = 1
 export TRIM_CAP_MARGIN = 3
 export TRIM_CLOCK_MARGIN = 3
@@ -332,7 +336,7 @@ $(RUN_DIR)/eco/demura.odb: $(RUN_DIR)/eco/inputs.sha
 $(RUN_DIR)/trim/inputs.sha: $(RUN_DIR)/eco/demura.odb FORCE
 	$(call input_stamp,$(RUN_DIR)/eco/demura.odb $(RUN_DIR)/eco/demura.def $(RUN_DIR)/eco/demura.spef $(SDC_FILE) $(SHIFT_SDC_FILE) \
 	  flow/trim.tcl flow/trim_judge.tcl flow/fill.tcl flow/droute.tcl flow/repair.tcl $(GDS_LEF_FILES) $(MACRO_VIEWS)/*.lib,\
-	  TRIM_ROUNDS TRIM_SLEW_MARGIN TRIM_CAP_MARGIN TRIM_CLOCK_MARGIN TRIM_CLOCK_PIN_SLEW TRIM_PUSH_ROWS TRIM_PUSH_CELLS \
+	  TRIM_ROUNDS TRIM_SKEW_ROUND TRIM_SKEW_ALLOWANCE TRIM_SLEW_MARGIN TRIM_CAP_MARGIN TRIM_CLOCK_MARGIN TRIM_CLOCK_PIN_SLEW TRIM_PUSH_ROWS TRIM_PUSH_CELLS \
 	  TRIM_RELOCATE_CELLS TRIM_RELOCATE_REACH TRIM_RELOCATE_DISTANCE TRIM_PLACE_REACH \
 	  TRIM_REPEATER_DISTANCE TRIM_REPEATER_REACH TRIM_SKEW_PCT TRIM_EARLY_SINKS SDC_SLEW_LIMIT \
 	  ECO_MACRO_CAP_LIMIT TRIM_DROUTE_CALLS TRIM_DROUTE_TIME_LIMIT TRIM_DROUTE_RIPUP_ROUNDS $(FLOORPLAN_SETTINGS))

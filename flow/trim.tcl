@@ -19,9 +19,9 @@
 #   - any other net whose farther loads lie beyond TRIM_REPEATER_DISTANCE gets a repeater for them,
 #     halfway along the way and beside a macro edge where that point lies on a macro.
 # A repeater takes a free stretch within TRIM_REPEATER_REACH um of its place where there is one.
-# The last of the TRIM_ROUNDS rounds mends clock skew alone: where a clock's register arrivals at the
+# The rounds from TRIM_SKEW_ROUND on mend clock skew alone: where a clock's register arrivals at the
 # slow corner spread wider than TRIM_SKEW_PCT percent of its period (the project's clock check), the
-# drivers of the leaf nets whose registers come earliest go one size down.
+# drivers of the leaf nets whose registers come earliest go one size down in each such round.
 # The first round adds no stage to a clock tree (no repeater or second leaf driver), so that its other
 # mends are kept even where a new clock stage would cost hold.
 # Every other cell stays where it is, or moves by a few sites along its row, or a few to a free stretch
@@ -29,7 +29,8 @@
 # by pushing neighbours apart within their row, and a mend that finds no room within TRIM_PLACE_REACH
 # is not made. Only the nets of the cells that moved are routed anew. Up to TRIM_ROUNDS rounds, each
 # judged afresh. A round that leaves more pins over sign-off's limits than it found, any routing
-# violation, more failing setup or hold ends than the ECO's layout had, or a wider clock skew, is not kept, and the
+# violation, more failing setup or hold ends than the ECO's layout had, or a clock skew wider by more than
+# TRIM_SKEW_ALLOWANCE ns (in a skew round, not narrower), is not kept, and the
 # stage's layout is that of the last round kept (the ECO's, where none was).
 # In: RUN_DIR, STAGE_DIR, MACRO_VIEWS, SDC_FILE, SHIFT_SDC_FILE, OPENROAD, TRIM_LEF_FILES, and the
 # settings named above.
@@ -217,7 +218,7 @@ proc mend_round {figures round} {
   set changes {}
   set index 0
   set db [ord::get_db]
-  if {$round == $::env(TRIM_ROUNDS)} {
+  if {$round >= $::env(TRIM_SKEW_ROUND)} {
     set nets [dict create]
   }
   dict for {net_name entries} $nets {
@@ -517,10 +518,10 @@ proc mend_round {figures round} {
       break
     }
   }
-  # skew, in the last round alone: the driver of each leaf net whose earliest register lies more than
+  # skew, in the skew rounds alone: the driver of each leaf net whose earliest register lies more than
   # TRIM_SKEW_PCT percent of its clock's period before the clock's latest register goes one size down,
   # which needs no room; its pins' slew is judged with the rest
-  if {$round == $::env(TRIM_ROUNDS)} {
+  if {$round >= $::env(TRIM_SKEW_ROUND)} {
     dict for {clock entry} [dict get $figures arrivals] {
       lassign $entry period latest leaves
       set bound [expr {$latest - $period * $::env(TRIM_SKEW_PCT) / 100.0}]
@@ -1048,11 +1049,11 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
   foreach kind {slew_target capacitance_target clock_pins_target} {
     incr wanted [llength [dict get $figures $kind]]
   }
-  if {$round == $::env(TRIM_ROUNDS)} {
+  if {$round >= $::env(TRIM_SKEW_ROUND)} {
     set wanted 1
   }
   if {$wanted == 0} {
-    set round [expr {$::env(TRIM_ROUNDS) - 1}]
+    set round [expr {$::env(TRIM_SKEW_ROUND) - 1}]
     continue
   }
   # A round whose edits, placement or routing stop on an error is not kept either.
@@ -1111,8 +1112,11 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
   set after [judge round$round]
   puts $summary "after round $round: [figure_line $after]"
   flush $summary
+  # A skew round must narrow the spread; another may widen it by TRIM_SKEW_ALLOWANCE ns at most.
+  set skew_bound [expr {$round >= $::env(TRIM_SKEW_ROUND) ? [worst_skew $figures] - 0.001 : \
+    [worst_skew $figures] + $::env(TRIM_SKEW_ALLOWANCE)}]
   if {[signoff_count $after] > [signoff_count $figures] || [failing_ends $after] > [failing_ends $first] || \
-      [worst_skew $after] > [worst_skew $figures] + 0.005} {
+      [worst_skew $after] > $skew_bound} {
     puts $summary "round $round leaves more than it found; not kept"
     break
   }
