@@ -342,4 +342,4 @@ Each input below was made from the placed layout of revision B or from the recor
 Antenna stage
 -------------
 
-The antenna stage of the layout flow (``make antenna``, ``flow/antenna.tcl``) is not a sign-off check, but it gates the final layout. OpenROAD's ``check_antennas`` (``flow/antenna_check.tcl``) judges the ECO's DEF and then the stage's own DEF, with the LEF files that the GDS merge and sign-off read, and prints ``antenna violations: N nets, M pins``. The stage fails unless the second line reads ``0 nets, 0 pins``, fails on any routing violation after the diodes, and stops on any line of the checker's report that is not a net, pin, layer or ratio line. Both were seen to fail (``runs/revb_antenna.rst``): the gate's pattern rejects the check's line on revision B's ECO layout of commit 1fd7ced (``1 nets, 2 pins``), and the stage given a report with one extra line stopped with ``unread line`` and exit status 1.
+The antenna stage of the layout flow (``make antenna``, ``flow/antenna.tcl``) is not a sign-off check, but it gates the final layout. OpenROAD's ``check_antennas`` (``flow/antenna_check.tcl``) judges the trim stage's DEF and then the stage's own DEF, with the LEF files that the GDS merge and sign-off read, and prints ``antenna violations: N nets, M pins``. The stage fails unless the second line reads ``0 nets, 0 pins``, fails on any routing violation after the diodes, and stops on any line of the checker's report that is not a net, pin, layer or ratio line. Both were seen to fail (``runs/revb_antenna.rst``): the gate's pattern rejects the check's line on revision B's ECO layout of commit 1fd7ced (``1 nets, 2 pins``), and the stage given a report with one extra line stopped with ``unread line`` and exit status 1.

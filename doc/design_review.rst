@@ -30,7 +30,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Outline from the first synthesis at 43%; channel heights from net counts; 16-bit read return and two shared write buses.
      - Floorplan scripts for both outlines and global routing of the first netlist with overflow per layer and channel.
-     - open on revision B's electrical and clocks groups: with netlists 4 and 5 (the mended RTL of 3cadd85 and 7ca0bba) none of its own placement draws passed both its column check and its route gate. Started from revision A's placement, with room in the gaps and three crowded stretches of channel held lower, it routed (1,080 tracks at the gate, 0 router violations) and met setup and hold in the build of cf07851, with 28 slew pins at ss, one SRAM output over its load limit and 6 register clock pins over 150 ps at tt left open (``runs/revb_placement_start.rst``). Revision A routes from a placement draw of 41 tracks in the frozen outline (``runs/placement_seed.rst``, ``runs/frame_end_layout.rst``)
+     - open on revision B's electrical group: with netlists 4 and 5 (the mended RTL of 3cadd85 and 7ca0bba) none of its own placement draws passed both its column check and its route gate. Started from revision A's placement, with room in the gaps and three crowded stretches of channel held lower, it routed (1,080 tracks at the gate, 0 router violations) and met setup and hold (``runs/revb_placement_start.rst``). In the build of 5cf0b22 the trim stage brought its SRAM outputs within their load limit and its register clock pins within 150 ps at tt, and 20 slew pins at ss and 1 at tt stay open, most on long nets of clock tree nodes in its crowded channels (``runs/trim_stage.rst``). Revision A routes from a placement draw of 41 tracks in the frozen outline (``runs/placement_seed.rst``, ``runs/frame_end_layout.rst``)
    * - DR-4
      - The logic column would hold 87% of the cells at 71% density while the channels stay nearly empty.
      - medium

@@ -109,7 +109,7 @@ The tolerance of 30 ps is about four times the largest difference seen on revisi
 Results on revision A
 ---------------------
 
-The release builds of commits 1fd7ced, a692541 and 4a9a433 ran ``make handoff`` on both revisions, and every check passed on both (``runs/release_1_0.rst``); revision A's figures were the same in all three, and revision B's layout of 4a9a433 gave 8.4, 7.4 and 3.3 ps as its largest arc differences at ss, tt and ff. In the build of cf07851 (``README.rst``), ``make handoff REVISION=A -j3`` and ``make handoff REVISION=B RUN_DIR=build/demura_revb MACRO_VIEWS=build/demura_revb/macros -j3`` ran side by side once both final layouts stood, and every check passed on both: revision A's LEF with 125 pins and 239 shapes, its arcs within 8.0, 7.2 and 3.1 ps at ss, tt and ff; revision B's LEF with 125 pins and 235 shapes, its arcs within 8.1, 6.8 and 3.1 ps, and its GDS bounded by (0, 0) to (2546.56, 1544.645) um. Revision B's views of that build describe a layout whose sign-off fails on its electrical and clocks groups (``signoff/pending``). The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
+The release builds of commits 1fd7ced, a692541 and 4a9a433 ran ``make handoff`` on both revisions, and every check passed on both (``runs/release_1_0.rst``); revision A's figures were the same in all three, and revision B's layout of 4a9a433 gave 8.4, 7.4 and 3.3 ps as its largest arc differences at ss, tt and ff. In the build of cf07851 (``README.rst``), ``make handoff REVISION=A -j3`` and ``make handoff REVISION=B RUN_DIR=build/demura_revb MACRO_VIEWS=build/demura_revb/macros -j3`` ran side by side once both final layouts stood, and every check passed on both: revision A's LEF with 125 pins and 239 shapes, its arcs within 8.0, 7.2 and 3.1 ps at ss, tt and ff; revision B's LEF with 125 pins and 235 shapes, its arcs within 8.1, 6.8 and 3.1 ps, and its GDS bounded by (0, 0) to (2546.56, 1544.645) um. Revision B's views of that build describe a layout whose sign-off fails on its electrical and clocks groups (``signoff/pending``). In the build of 5cf0b22, whose layouts passed through the trim stage (``runs/trim_stage.rst``), the same two calls ran side by side once both final layouts stood, and every check passed on both: revision A's LEF with 125 pins and 239 shapes, its arcs within 8.0, 7.2 and 3.1 ps at ss, tt and ff; revision B's LEF with 125 pins and 235 shapes, its arcs within 8.1, 6.8 and 3.1 ps, and its GDS bounded by (0, 0) to (2546.56, 1544.645) um. Revision B's views of that build describe a layout whose sign-off is open on its electrical group. The table below is from the first run of the checks. ``make handoff`` was run on a copy of ``build/demura/final`` (the layout of commit 49bde97), with three sessions side by side at one thread each. The views were written in about one minute and the checks took about four.
 
 .. list-table::
    :header-rows: 1

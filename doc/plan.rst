@@ -80,6 +80,8 @@ The insertion delay target follows from the number of stages. The farthest regis
 
 Sign-off holds the slew at every clock pin to 150 ps at tt, and at every pin to 0.5 ns at each corner, which bounds what one leaf driver may drive. The skew bound is 5% of each clock's period at every corner. In mode shift the mean insertion delays of the two clocks must agree within 0.3 ns. The figures reached are recorded in ``runs/clock_structure.rst``.
 
+The route stage and the ECO judge slew and load on the layout tool's own extraction, which reads less wire than sign-off. The trim stage after the ECO (``flow/trim.tcl``) judges the routed layout as sign-off does, with the kit's rules for each corner in OpenROAD, and mends in rounds the pins still over sign-off's slew, load and clock-pin limits, and in its last round the spread of a clock's arrivals past the skew bound. It moves far antenna diodes, SRAM output buffers and clock pins to nearer leaves, sizes drivers, and adds repeaters and second leaf drivers, placing each changed cell itself near where it is wanted, and keeps a round only where its judgement is no worse (``runs/trim_stage.rst``).
+
 Main sizes
 ----------
 

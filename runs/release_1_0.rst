@@ -146,7 +146,7 @@ Own checks
 
 The insertion-delay targets are 3.5 ns at ss, 2.5 ns at tt and 1.8 ns at ff, and both revisions miss them at every corner. Revision B's skew passes at tt and ff and misses at ss by 18 ps; revision A's misses at ss and tt. The shift means of both revisions lie within 0.3 ns at every corner. Each clock check read, as before, its drivers without parasitics and printed them by kind, with none on a routed net or partly annotated.
 
-Revision B's routed layout of this build is pictured in ``doc/layout_demura_revb_routed.png``, written by ``make layout_image_final REVISION=B RUN_DIR=build/demura_revb MACRO_VIEWS=build/demura_revb/macros``. Revision A's picture, ``doc/layout_demura_routed.png``, is of the same layout file as before.
+Revision B's routed layout of this build was pictured in ``doc/layout_demura_revb_routed.png``, written by ``make layout_image_final REVISION=B RUN_DIR=build/demura_revb MACRO_VIEWS=build/demura_revb/macros``. Both pictures now show the layouts of the build of 5cf0b22 (``runs/trim_stage.rst``).
 
 Hand-off views
 --------------

@@ -526,5 +526,25 @@ Setup slack is taken at the slow corner (ss_100C_1v60) with the SDC's derates an
      - 129; 1,080 at the route stage's gate
      - not run
      - 724,906
+   * - :doc:`trim_stage`, build of 5cf0b22
+     - 5
+     - A
+     - routed, ECO, trim stage
+     - +0.121 (worst, sign-off at ss)
+     - 0
+     - +0.074
+     - 286 at the gate
+     - 0
+     - 792,658
+   * - :doc:`trim_stage`, build of 5cf0b22
+     - 5
+     - B
+     - routed, trim stage (the ECO's patch dropped)
+     - +0.325 (worst, sign-off at ss)
+     - 0
+     - +0.067
+     - 1,080 at the gate
+     - 0
+     - 767,002
 
 Netlist 1 has 38,214 cells and 10,609 registers, netlist 2 has 38,687 and 10,740, netlist 3 has 38,370 and 10,609, netlist 4 (3cadd85) has 38,646 and 10,610, and netlist 5 (7ca0bba) has 38,517 and 10,610. On 8 threads the floorplan takes 1 s, placement with its checks 22 s, global route 9 s, the clock tree stage 30 to 50 s and routing about 4 minutes. On 6 threads, with the padding for mode shift, the clock tree stage takes about 4 minutes and routing about 16.
